@@ -19,10 +19,7 @@ module clock_reset #(
   output logic rst_core,
   output logic rst_half,
   output logic rst_q,
-  output logic rst_q_core,
-  output logic rst_half_core,
   output logic rst_core_half,
-  output logic rst_q_half,
   output logic rst_core_q,
   output logic rst_half_q,
   output logic core_half_first,
@@ -177,14 +174,8 @@ module clock_reset #(
     .rst   (rst_q)
   );
 
-  always_ff @(posedge core_clk) begin
-    rst_q_core    <= rst_q;
-    rst_half_core <= rst_half;
-  end
-
   always_ff @(posedge half_clk) begin
     rst_core_half <= rst_core;
-    rst_q_half    <= rst_q;
   end
 
   always_ff @(posedge q_clk) begin

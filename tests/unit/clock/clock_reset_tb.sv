@@ -18,10 +18,7 @@ module clock_reset_tb;
   logic rst_core;
   logic rst_half;
   logic rst_q;
-  logic rst_q_core;
-  logic rst_half_core;
   logic rst_core_half;
-  logic rst_q_half;
   logic rst_core_q;
   logic rst_half_q;
   logic core_half_first;
@@ -45,10 +42,7 @@ module clock_reset_tb;
     .rst_core        (rst_core),
     .rst_half        (rst_half),
     .rst_q           (rst_q),
-    .rst_q_core      (rst_q_core),
-    .rst_half_core   (rst_half_core),
     .rst_core_half   (rst_core_half),
-    .rst_q_half      (rst_q_half),
     .rst_core_q      (rst_core_q),
     .rst_half_q      (rst_half_q),
     .core_half_first (core_half_first),

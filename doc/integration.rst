@@ -1,0 +1,236 @@
+.. ==============================================================================
+.. integration.rst   Chip integration notes for the prc slice
+.. ==============================================================================
+
+=====================================
+PRC precoder slice: integration notes
+=====================================
+
+1 Placement in the chip
+=======================
+
+The chip holds eight ``prc`` slices, stacked from north to south. Each slice
+receives the ingress stream on its west edge and sends the egress stream from
+its east edge. The return-link bus enters each slice on the north edge and
+leaves it on the south edge, so neighbouring slices connect by abutment. The
+outline is 1.6:1, width to height. Its size is fixed at RTL freeze and is
+given by the LEF, which the flow writes (section 8).
+
+2 Pins
+======
+
+2.1 Edges
+---------
+
+Every pin belongs to one edge, as below.
+
+.. table:: Pins by edge
+
+   ====== ===== ==================================================
+   Edge   Pins  Groups
+   ====== ===== ==================================================
+   West   91    ingress stream, ``slice_address``
+   North  257   return link in
+   South  297   clock, reset and test pins, return link out
+   East   39    egress stream
+   Total  684
+   ====== ===== ==================================================
+
+Pins are listed below in their order along each edge. West and east pins are
+counted from north to south and north and south pins from west to east. The
+ingress and egress groups are centred on their edges.
+
+2.2 West edge
+-------------
+
+The west edge holds the ingress stream and the slice address.
+
+.. table:: West edge, north to south
+
+   ========= ======================================== ====
+   Position  Port                                     Pins
+   ========= ======================================== ====
+   1 to 8    ``slice_address[7:0]``, bit 7 first      8
+   9 to 16   ``s_axis_tuser[7:0]``, bit 7 first       8
+   17 to 24  ``s_axis_tkeep[7:0]``, bit 7 first       8
+   25 to 88  ``s_axis_tdata[63:0]``, bit 63 first     64
+   89        ``s_axis_tlast``                         1
+   90        ``s_axis_tvalid``                        1
+   91        ``s_axis_tready``                        1
+   ========= ======================================== ====
+
+2.3 North edge
+--------------
+
+The north edge holds the return-link input.
+
+.. table:: North edge, west to east
+
+   ========= ============================================ ====
+   Position  Port                                         Pins
+   ========= ============================================ ====
+   1 to 256  ``rl_in_data[0]`` to ``rl_in_data[255]``     256
+   257       ``rl_in_valid``                              1
+   ========= ============================================ ====
+
+2.4 South edge
+--------------
+
+The south edge holds the clock, reset and test pins west of the bus, and the
+return-link output.
+
+.. table:: South edge, west to east
+
+   ========= ============================================ ====
+   Position  Port                                         Pins
+   ========= ============================================ ====
+   1 to 16   ``scan_in[0]`` to ``scan_in[15]``            16
+   17 to 32  ``scan_out[0]`` to ``scan_out[15]``          16
+   33        ``scan_en``                                  1
+   34        ``scan_mode``                                1
+   35        ``rst_q_n``                                  1
+   36        ``rst_half_n``                               1
+   37        ``rst_core_n``                               1
+   38        ``div_sync``                                 1
+   39        ``scan_clk``                                 1
+   40        ``clk_core``                                 1
+   41 to 296 ``rl_out_data[0]`` to ``rl_out_data[255]``   256
+   297       ``rl_out_valid``                             1
+   ========= ============================================ ====
+
+2.5 East edge
+-------------
+
+The east edge holds the egress stream.
+
+.. table:: East edge, north to south
+
+   ========= ======================================== ====
+   Position  Port                                     Pins
+   ========= ======================================== ====
+   1 to 32   ``m_axis_tdata[31:0]``, bit 31 first     32
+   33 to 36  ``m_axis_tuser[3:0]``, bit 3 first       4
+   37        ``m_axis_tlast``                         1
+   38        ``m_axis_tvalid``                        1
+   39        ``m_axis_tready``                        1
+   ========= ======================================== ====
+
+2.6 Return link
+---------------
+
+The return-link pins keep the neighbour's bit order, with bit 0 westmost and
+the valid pin east of bit 255. They are centred on the vertical centreline of
+the slice. The pin of ``rl_out_data[i]`` has the same x as the pin of
+``rl_in_data[i]``, and ``rl_out_valid`` the same x as ``rl_in_valid``, so the
+south pins of one slice meet the north pins of the next slice without a
+jog. Inside, the bus passes through exactly two ``clk_half`` register ranks
+that have no reset. It therefore needs ``clk_core`` running and ``div_sync``
+pulsed, but it passes through while the slice is in reset.
+
+3 Clocks and phase alignment
+============================
+
+``clk_core`` is the only functional clock input. ``clk_half`` and ``clk_q``
+are made inside the slice, and every port on a divided clock is timed against
+that clock as it appears at the boundary. The rule for ``div_sync`` is given
+in the interface specification, section 3. The same ``div_sync`` must reach
+every slice in the same ``clk_core`` cycle, so that the divided clocks of
+neighbours rise on the same ``clk_core`` edge. It must be pulsed once after
+power-up, with every reset asserted, before any reset is released, because
+the divided clocks have no defined phase until then.
+
+4 Port budgets and boundary conditions
+======================================
+
+The port delays that the slice meets are listed below. They count from the
+mean clock arrival at the port registers, and the chip must meet the
+remainder of each period outside the slice.
+
+.. table:: Port budgets
+
+   ============================================== ====================== ================================== ============================
+   Ports                                          Clock at the boundary  Input delay (min, max)             Output delay
+   ============================================== ====================== ================================== ============================
+   ``s_axis_*``, ``slice_address``                ``clk_q``              100 ps, 1,600 ps                   1,600 ps (``s_axis_tready``)
+   ``m_axis_*``                                   ``clk_half``           0 ps, 710 ps (``m_axis_tready``)   710 ps
+   ``rl_in_*``                                    ``clk_half``           0 ps, 890 ps
+   ``rl_out_*``                                   ``clk_half``                                              890 ps
+   ``div_sync``                                   ``clk_core``           0 ps, 450 ps
+   ``rst_core_n``, ``rst_half_n``, ``rst_q_n``    asynchronous           synchronized inside
+   ``scan_in``, ``scan_en``, ``scan_out``         ``scan_clk``           shift constraints                  shift constraints
+   ``scan_mode``                                  static
+   ============================================== ====================== ================================== ============================
+
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+with a 5 fF load, which is a neighbour's port buffer over a short abutment
+wire. A longer wire or a heavier load on the chip must be buffered outside
+the slice.
+
+5 Reset sequencing
+==================
+
+The three reset ports are active low and may be asserted at any time, in any
+combination. After power-up they must be released in this order:
+
+1. Run ``clk_core`` with all three resets asserted.
+2. Pulse ``div_sync`` high for one ``clk_core`` cycle. Let E0 be the edge at
+   which it is sampled high.
+3. Keep every reset asserted until at least its minimum length has passed
+   after edge E0 + 4, at which the divided clocks start.
+4. Release the resets, in any order.
+
+``s_axis_tready`` stays low until all three domains are out of reset. The
+minimum length of a reset pulse and the effect of each reset alone are given
+in the interface specification, section 4.
+
+6 Scan
+======
+
+The slice has 16 scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched by the layout flow, so their lengths
+come from the final netlist and are not known yet. With an estimated 12,000
+registers a chain holds about 750.
+
+Shift uses ``scan_clk`` at up to 100 MHz with ``scan_mode`` and ``scan_en``
+both at 1. ``scan_mode`` must be static while ``scan_clk`` or ``clk_core``
+runs, since it switches the clock root. Only the shift mode is timed and
+signed off. Capture, with ``scan_en`` at 0, is not timed in this slice.
+
+7 Power
+=======
+
+The slice has one VDD and one VSS rail, carried on M8 and M9. The IR-drop
+analysis assumes that the chip's bump array lies over the slice with a pitch
+of 50 um for each rail, VDD and VSS interleaved, and a 16 um pad at each
+bump. The grid is fed at the M9 straps under each pad's footprint. The chip
+must provide bumps at least this dense over every slice.
+
+The limit of 2% static drop per rail belongs to the slice grid alone,
+measured from those pads. The drop of the package, the bumps and any chip
+grid above the pads adds to it and must be budgeted by the chip. The slice is
+one flat level, so no share of its 2% goes to a lower level.
+
+8 Hand-off views
+================
+
+The views below are produced by the flow from the routed layout, each by its
+own ``make`` target, and are written under ``build/prc/handoff/``. None of
+them exists before the flow has run.
+
+.. table:: Hand-off views
+
+   ======== ================ ====================================================
+   View     Target           Content
+   ======== ================ ====================================================
+   GDS      ``make gds``     routed layout with the macros' GDS merged
+   LEF      ``make lef``     abstract of the slice: outline, pins, obstructions
+   Liberty  ``make lib``     timing model of the routed slice at SS, TT and FF
+   Netlist  ``make netlist`` final scan-inserted Verilog netlist
+   SPEF     ``make spef``    parasitics extracted from the routed layout
+   SDC      ``make sdc``     constraints of the ``func`` and ``shift`` modes
+   ======== ================ ====================================================
+
+The netlist and SPEF belong to the same routed database as the GDS. The pin
+order of section 2 and the cross-ratio report, which lists the worst setup
+and hold slack of every path group among the three functional clocks, are
+handed over with them.
