@@ -360,7 +360,9 @@ bits 63:32; pair 1 holds c2 and c3.
 
 The engine keeps a segment s, a block position t of 8 bits, an armed flag and
 one result set (omega and tau for each beam). For each beam and table it
-evaluates, with 32-bit wrap-around sums and t taken as unsigned:
+evaluates, with 32-bit wrap-around sums and t taken as unsigned. The delay
+result is an unsigned value in samples with 24 fraction bits, so its clamp
+compares unsigned numbers.
 
 .. code-block:: none
 
@@ -369,7 +371,7 @@ evaluates, with 32-bit wrap-around sums and t taken as unsigned:
    r1 = c1 + ((r2 * t) >>> 8)
    r0 = c0 + ((r1 * t) >>> 8)
    omega = r0 of table 0
-   tau   = clamp(r0 of table 1, 2 << 24, 250 << 24) >> 8
+   tau   = clamp(r0 of table 1, 2 << 24, 250 << 24) >> 8   (r0 unsigned here)
 
 8.3 Blocks and segments
 -----------------------

@@ -37,4 +37,457 @@ module cfg_parser (
   output logic [159:0] status_words,
   input  logic         status_taken_toggle
 );
+
+  localparam logic [7:0]  START_FLAG     = 8'h7E;
+  localparam logic [7:0]  STOP_FLAG      = 8'h7F;
+  localparam logic [7:0]  BROADCAST      = 8'hFF;
+  localparam logic [7:0]  STATUS_LENGTH  = 8'd13;
+  localparam logic [15:0] CRC_INITIAL    = 16'hFFFF;
+  localparam logic [15:0] CRC_POLYNOMIAL = 16'h1021;
+
+  localparam logic [7:0] OPCODE_WEIGHTS = 8'h01;
+  localparam logic [7:0] OPCODE_COEFS   = 8'h02;
+  localparam logic [7:0] OPCODE_SEGMENT = 8'h03;
+  localparam logic [7:0] OPCODE_BANK    = 8'h04;
+  localparam logic [7:0] OPCODE_STATUS  = 8'h05;
+
+  typedef enum logic [3:0] {
+    RECEIVE,
+    VERDICT,
+    COMMAND,
+    WEIGHTS,
+    COEF_LOW,
+    COEF_HIGH,
+    SEGMENT,
+    BANK_RAISE,
+    BANK_WAIT,
+    STATUS_LOW,
+    STATUS_HIGH,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  // CRC-16/CCITT-FALSE, most significant bit first, over the selected bytes
+  function automatic logic [15:0] crc_update(input logic [15:0] crc, input logic [63:0] data, input logic [7:0] select);
+    logic [15:0] value;
+    value = crc;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      if (select[byte_index]) begin
+        value = value ^ {data[8*byte_index +: 8], 8'h00};
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          value = value[15] ? ({value[14:0], 1'b0} ^ CRC_POLYNOMIAL) : {value[14:0], 1'b0};
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Other-domain inputs
+  // ----------------------------------------------------------------------------
+
+  logic bank_done_q;
+  logic status_taken_q;
+  logic active_bank_q;
+
+  always_ff @(posedge q_clk) begin
+    bank_done_q    <= bank_done;
+    status_taken_q <= status_taken_toggle;
+    active_bank_q  <= active_bank;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Beat checks
+  // ----------------------------------------------------------------------------
+
+  // beat_left is the position of the stop flag counted from byte 0 of this
+  // beat. The CRC and its check cover every byte before it except the start
+  // flag, and the CRC bytes themselves, so a good packet leaves zero.
+
+  logic        receiving;
+  logic        packet_first;
+  logic        packet_bad;
+  logic [5:0]  beat_index;
+  logic [8:0]  bytes_left;
+  logic [8:0]  beat_left;
+  logic [7:0]  tail_keep;
+  logic [7:0]  stop_byte;
+  logic        start_bad;
+  logic        body_bad;
+  logic        tail_bad;
+  logic [7:0]  crc_select;
+  logic [15:0] crc_value;
+  logic [15:0] crc_seed;
+  logic [63:0] crc_bytes;
+  logic [7:0]  crc_bytes_select;
+  logic [15:0] crc_next;
+
+  assign receiving = cfg_valid && (state == RECEIVE);
+  assign beat_left = packet_first ? ({1'b0, cfg_data[31:24]} + 9'd6) : bytes_left;
+  assign tail_keep = 8'hFF >> (3'd7 - beat_left[2:0]);
+  assign stop_byte = cfg_data[8*beat_left[2:0] +: 8];
+
+  assign start_bad = packet_first && (cfg_data[7:0] != START_FLAG);
+  assign body_bad  = !cfg_last && ((cfg_keep != 8'hFF) || (beat_left < 9'd8));
+  assign tail_bad  = cfg_last && ((beat_left > 9'd7) || (cfg_keep != tail_keep) || (stop_byte != STOP_FLAG));
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      crc_select[byte_index] = (9'(byte_index) < beat_left) && !(packet_first && (byte_index == 0));
+    end
+  end
+
+  // The status packet borrows the CRC chain, eight bytes a cycle
+  always_comb begin
+    case (state)
+      STATUS_LOW: begin
+        crc_seed         = CRC_INITIAL;
+        crc_bytes        = status_words[71:8];
+        crc_bytes_select = 8'hFF;
+      end
+      STATUS_HIGH: begin
+        crc_seed         = crc_value;
+        crc_bytes        = status_words[135:72];
+        crc_bytes_select = 8'hFF;
+      end
+      default: begin
+        crc_seed         = packet_first ? CRC_INITIAL : crc_value;
+        crc_bytes        = cfg_data;
+        crc_bytes_select = crc_select;
+      end
+    endcase
+  end
+
+  assign crc_next = crc_update(crc_seed, crc_bytes, crc_bytes_select);
+
+  // ----------------------------------------------------------------------------
+  // Packet buffer
+  // ----------------------------------------------------------------------------
+
+  // Payload byte p is held in byte lane p mod 4 at entry p / 4. Byte 0 of the
+  // payload is byte 4 of the first beat, so the low half of beat k fills entry
+  // 2k - 1 and the high half fills entry 2k.
+
+  logic [7:0] pointer;
+  logic [5:0] low_entry;
+  logic [5:0] high_entry;
+  logic       low_write;
+  logic       high_write;
+  logic [7:0] lane_byte [4];
+  logic [31:0] window;
+
+  assign high_entry = {beat_index[4:0], 1'b0};
+  assign low_entry  = high_entry - 6'd1;
+  assign low_write  = receiving && (beat_index != 6'd0);
+  assign high_write = receiving && !beat_index[5];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : buffer_lanes
+    logic [7:0] bytes [64];
+    logic [5:0] read_entry;
+
+    always_ff @(posedge q_clk) begin
+      if (low_write) begin
+        bytes[low_entry] <= cfg_data[8*lane +: 8];
+      end
+      if (high_write) begin
+        bytes[high_entry] <= cfg_data[32 + 8*lane +: 8];
+      end
+    end
+
+    assign read_entry      = pointer[7:2] + {5'd0, (2'(lane) < pointer[1:0])};
+    assign lane_byte[lane] = bytes[read_entry];
+  end
+
+  // Four payload bytes from the pointer on
+  always_comb begin
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      window[8*byte_index +: 8] = lane_byte[pointer[1:0] + 2'(byte_index)];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Command decode
+  // ----------------------------------------------------------------------------
+
+  logic [7:0]  payload_length;
+  logic [7:0]  opcode;
+  logic [7:0]  operand_1;
+  logic [7:0]  operand_2;
+  logic [7:0]  operand_3;
+  logic [7:0]  header_end;
+  logic [10:0] command_end;
+  logic        command_bad;
+
+  assign opcode    = window[7:0];
+  assign operand_1 = window[15:8];
+  assign operand_2 = window[23:16];
+  assign operand_3 = window[31:24];
+
+  always_comb begin
+    case (opcode)
+      OPCODE_WEIGHTS: begin
+        header_end  = pointer + 8'd4;
+        command_end = {3'd0, pointer} + 11'd4 + {1'b0, operand_3, 2'b00};
+        command_bad = (operand_3 == 8'd0) || (operand_3 > 8'd63);
+      end
+      OPCODE_COEFS: begin
+        header_end  = pointer + 8'd4;
+        command_end = {3'd0, pointer} + 11'd4 + {operand_3, 3'b000};
+        command_bad = (operand_3 == 8'd0) || (operand_3 > 8'd31) || (operand_1 > 8'd1);
+      end
+      OPCODE_SEGMENT: begin
+        header_end  = pointer + 8'd2;
+        command_end = {3'd0, pointer} + 11'd2;
+        command_bad = operand_1 > 8'd15;
+      end
+      OPCODE_BANK: begin
+        header_end  = pointer + 8'd2;
+        command_end = {3'd0, pointer} + 11'd2;
+        command_bad = operand_1[6:4] != 3'd0;
+      end
+      OPCODE_STATUS: begin
+        header_end  = pointer + 8'd1;
+        command_end = {3'd0, pointer} + 11'd1;
+        command_bad = 1'b0;
+      end
+      default: begin
+        header_end  = pointer + 8'd1;
+        command_end = {3'd0, pointer} + 11'd1;
+        command_bad = 1'b1;
+      end
+    endcase
+  end
+
+  // ----------------------------------------------------------------------------
+  // Receive and execute
+  // ----------------------------------------------------------------------------
+
+  logic        frame_error;
+  logic        crc_error;
+  logic [7:0]  packet_destination;
+  logic [7:0]  packet_source;
+  logic [9:0]  command_address;
+  logic        command_table;
+  logic [5:0]  words_left;
+  logic [31:0] coef_low;
+  logic [4:0]  bank_control;
+  logic        status_pending;
+  logic        status_merge;
+  logic        bank_raise;
+  logic [15:0] crc_errors;
+  logic [15:0] framing_errors;
+  logic [15:0] command_errors;
+
+  // A request that finds a packet still waiting for the egress joins it
+  assign status_merge = status_pending || (status_toggle && !status_taken_q);
+
+  always_ff @(posedge q_clk) begin
+    if (rst_q) begin
+      state          <= RECEIVE;
+      packet_first   <= 1'b1;
+      packet_bad     <= 1'b0;
+      beat_index     <= 6'd0;
+      cfg_done       <= 1'b0;
+      coef_write     <= 1'b0;
+      weight_write   <= 1'b0;
+      segment_write  <= 1'b0;
+      segment_value  <= 4'd0;
+      status_pending <= 1'b0;
+      status_toggle  <= 1'b0;
+      crc_errors     <= 16'd0;
+      framing_errors <= 16'd0;
+      command_errors <= 16'd0;
+    end else begin
+      cfg_done      <= 1'b0;
+      weight_write  <= 1'b0;
+      segment_write <= 1'b0;
+      if (coef_accept) begin
+        coef_write <= 1'b0;
+      end
+
+      // Status request level
+      if (status_toggle && status_taken_q) begin
+        status_toggle <= 1'b0;
+      end else if (status_pending && !status_toggle && !status_taken_q) begin
+        status_toggle  <= 1'b1;
+        status_pending <= 1'b0;
+      end
+
+      case (state)
+        RECEIVE: begin
+          if (cfg_valid) begin
+            packet_first <= cfg_last;
+            crc_value    <= crc_next;
+            bytes_left   <= beat_left - 9'd8;
+            if (packet_first) begin
+              packet_destination <= cfg_data[15:8];
+              packet_source      <= cfg_data[23:16];
+              payload_length     <= cfg_data[31:24];
+            end
+            if (cfg_last) begin
+              frame_error <= packet_bad || start_bad || body_bad || tail_bad;
+              crc_error   <= crc_next != 16'd0;
+              packet_bad  <= 1'b0;
+              beat_index  <= 6'd0;
+              state       <= VERDICT;
+            end else begin
+              packet_bad <= packet_bad || start_bad || body_bad;
+              beat_index <= beat_index + 6'd1;
+            end
+          end
+        end
+
+        VERDICT: begin
+          pointer <= 8'd0;
+          if (frame_error) begin
+            framing_errors <= framing_errors + 16'd1;
+          end else if (crc_error) begin
+            crc_errors <= crc_errors + 16'd1;
+          end
+          if (!frame_error && !crc_error && ((packet_destination == slice_address) || (packet_destination == BROADCAST))) begin
+            state <= COMMAND;
+          end else begin
+            cfg_done <= 1'b1;
+            state    <= RECEIVE;
+          end
+        end
+
+        COMMAND: begin
+          if (pointer == payload_length) begin
+            state <= FINISH;
+          end else if (command_bad || (command_end > {3'd0, payload_length})) begin
+            command_errors <= command_errors + 16'd1;
+            state          <= FINISH;
+          end else begin
+            pointer <= header_end;
+            case (opcode)
+              OPCODE_WEIGHTS: begin
+                command_address <= {operand_2[1:0], operand_1};
+                words_left      <= operand_3[5:0];
+                state           <= WEIGHTS;
+              end
+              OPCODE_COEFS: begin
+                command_address <= {2'd0, operand_2};
+                command_table   <= operand_1[0];
+                words_left      <= operand_3[5:0];
+                state           <= COEF_LOW;
+              end
+              OPCODE_SEGMENT: begin
+                segment_value <= operand_1[3:0];
+                state         <= SEGMENT;
+              end
+              OPCODE_BANK: begin
+                bank_control <= {operand_1[7], operand_1[3:0]};
+                state        <= BANK_RAISE;
+              end
+              default: begin
+                if (!status_merge) begin
+                  status_words <= {STOP_FLAG, 16'd0, engine_segment, 2'b00, engine_armed, active_bank_q,
+                                   resync_frames, skipped_frames, vector_errors, command_errors,
+                                   framing_errors, crc_errors, STATUS_LENGTH, slice_address,
+                                   packet_source, START_FLAG};
+                  state        <= STATUS_LOW;
+                end
+              end
+            endcase
+          end
+        end
+
+        WEIGHTS: begin
+          weight_write    <= 1'b1;
+          weight_address  <= command_address;
+          weight_data     <= window;
+          command_address <= command_address + 10'd1;
+          pointer         <= pointer + 8'd4;
+          words_left      <= words_left - 6'd1;
+          if (words_left == 6'd1) begin
+            state <= COMMAND;
+          end
+        end
+
+        COEF_LOW: begin
+          coef_low <= window;
+          pointer  <= pointer + 8'd4;
+          state    <= COEF_HIGH;
+        end
+
+        // The previous word waits on coef_write until the store accepts it
+        COEF_HIGH: begin
+          if (!coef_write || coef_accept) begin
+            coef_write      <= 1'b1;
+            coef_table      <= command_table;
+            coef_address    <= command_address[7:0];
+            coef_data       <= {window, coef_low};
+            command_address <= command_address + 10'd1;
+            pointer         <= pointer + 8'd4;
+            words_left      <= words_left - 6'd1;
+            state           <= (words_left == 6'd1) ? COMMAND : COEF_LOW;
+          end
+        end
+
+        // segment_write itself still shows engine_ready high
+        SEGMENT: begin
+          if (engine_ready && !segment_write) begin
+            segment_write <= 1'b1;
+            state         <= COMMAND;
+          end
+        end
+
+        BANK_RAISE: begin
+          if (rst_core_q || bank_raise) begin
+            state <= rst_core_q ? COMMAND : BANK_WAIT;
+          end
+        end
+
+        BANK_WAIT: begin
+          if (bank_done_q || rst_core_q) begin
+            state <= COMMAND;
+          end
+        end
+
+        STATUS_LOW: begin
+          crc_value <= crc_next;
+          state     <= STATUS_HIGH;
+        end
+
+        STATUS_HIGH: begin
+          status_words[143:136] <= crc_next[15:8];
+          status_words[151:144] <= crc_next[7:0];
+          status_pending        <= 1'b1;
+          state                 <= COMMAND;
+        end
+
+        default: begin
+          if (!coef_write) begin
+            cfg_done <= 1'b1;
+            state    <= RECEIVE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Bank request
+  // ----------------------------------------------------------------------------
+
+  // The handshake runs to its end through rst_q, because the units may
+  // already be applying the change; only rst_core_q drops it
+  assign bank_raise = !rst_q && (state == BANK_RAISE) && !rst_core_q && !bank_request && !bank_done_q;
+
+  always_ff @(posedge q_clk) begin
+    if (rst_core_q) begin
+      bank_request <= 1'b0;
+      bank_swap    <= 1'b0;
+      bank_set     <= 4'd0;
+    end else if (bank_request && bank_done_q) begin
+      bank_request <= 1'b0;
+    end else if (bank_raise) begin
+      bank_request <= 1'b1;
+      bank_swap    <= bank_control[4];
+      bank_set     <= bank_control[3:0];
+    end
+  end
+
 endmodule

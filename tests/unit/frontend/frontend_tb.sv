@@ -1,0 +1,1153 @@
+// ==============================================================================
+// frontend_tb.sv   Ingress, parser and command execution checks
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module frontend_tb;
+
+  localparam logic [7:0] SLICE  = 8'h23;
+  localparam logic [7:0] SOURCE = 8'h41;
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic [7:0]  user;
+    logic        last;
+  } beat_t;
+
+  typedef byte unsigned byte_list_t [$];
+
+  typedef enum int {
+    CLEAN,
+    BAD_CRC,
+    BAD_START,
+    BAD_STOP,
+    COUNT_LOW,
+    COUNT_HIGH,
+    BAD_KEEP,
+    LATE_LAST
+  } fault_t;
+
+  // ----------------------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------------------
+
+  logic         q_clk = 1'b0;
+  logic         rst_q = 1'b1;
+  logic         rst_half_q = 1'b1;
+  logic         rst_core_q = 1'b1;
+  logic         q_frame_start = 1'b0;
+  logic         q_frame_lost = 1'b0;
+  logic [63:0]  s_axis_tdata = '0;
+  logic [7:0]   s_axis_tkeep = '0;
+  logic [7:0]   s_axis_tuser = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic         vector_room = 1'b1;
+  logic         bank_done = 1'b0;
+  logic         status_taken_toggle = 1'b0;
+  logic         active_bank = 1'b0;
+
+  logic         cfg_valid;
+  logic [63:0]  cfg_data;
+  logic [7:0]   cfg_keep;
+  logic         cfg_last;
+  logic         cfg_done;
+  logic         fifo_write;
+  logic [2:0]   fifo_write_index;
+  logic [255:0] fifo_vector;
+  logic         take;
+  logic [2:0]   take_index;
+  logic         take_block_start;
+  logic [15:0]  vector_errors;
+  logic [15:0]  skipped_frames;
+  logic [15:0]  resync_frames;
+  logic         coef_write;
+  logic         coef_table;
+  logic [7:0]   coef_address;
+  logic [63:0]  coef_data;
+  logic         coef_accept;
+  logic         weight_write;
+  logic [9:0]   weight_address;
+  logic [31:0]  weight_data;
+  logic         bank_request;
+  logic         bank_swap;
+  logic [3:0]   bank_set;
+  logic         segment_write;
+  logic [3:0]   segment_value;
+  logic         engine_ready;
+  logic         engine_armed;
+  logic [3:0]   engine_segment;
+  logic         status_toggle;
+  logic [159:0] status_words;
+  logic         engine_read;
+  logic [7:0]   engine_address;
+  logic [63:0]  doppler_word;
+  logic [63:0]  delay_word;
+  logic         poly_apply;
+  logic [255:0] omega_all;
+  logic [191:0] tau_all;
+
+  axis_ingress u_ingress (
+    .q_clk            (q_clk),
+    .rst_q            (rst_q),
+    .rst_half_q       (rst_half_q),
+    .rst_core_q       (rst_core_q),
+    .q_frame_start    (q_frame_start),
+    .q_frame_lost     (q_frame_lost),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tkeep     (s_axis_tkeep),
+    .s_axis_tuser     (s_axis_tuser),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .cfg_valid        (cfg_valid),
+    .cfg_data         (cfg_data),
+    .cfg_keep         (cfg_keep),
+    .cfg_last         (cfg_last),
+    .cfg_done         (cfg_done),
+    .fifo_write       (fifo_write),
+    .fifo_write_index (fifo_write_index),
+    .fifo_vector      (fifo_vector),
+    .take             (take),
+    .take_index       (take_index),
+    .take_block_start (take_block_start),
+    .vector_room      (vector_room),
+    .vector_errors    (vector_errors),
+    .skipped_frames   (skipped_frames),
+    .resync_frames    (resync_frames)
+  );
+
+  cfg_parser u_parser (
+    .q_clk               (q_clk),
+    .rst_q               (rst_q),
+    .rst_core_q          (rst_core_q),
+    .slice_address       (SLICE),
+    .cfg_valid           (cfg_valid),
+    .cfg_data            (cfg_data),
+    .cfg_keep            (cfg_keep),
+    .cfg_last            (cfg_last),
+    .cfg_done            (cfg_done),
+    .coef_write          (coef_write),
+    .coef_table          (coef_table),
+    .coef_address        (coef_address),
+    .coef_data           (coef_data),
+    .coef_accept         (coef_accept),
+    .weight_write        (weight_write),
+    .weight_address      (weight_address),
+    .weight_data         (weight_data),
+    .bank_request        (bank_request),
+    .bank_swap           (bank_swap),
+    .bank_set            (bank_set),
+    .bank_done           (bank_done),
+    .segment_write       (segment_write),
+    .segment_value       (segment_value),
+    .engine_ready        (engine_ready),
+    .vector_errors       (vector_errors),
+    .skipped_frames      (skipped_frames),
+    .resync_frames       (resync_frames),
+    .engine_armed        (engine_armed),
+    .engine_segment      (engine_segment),
+    .active_bank         (active_bank),
+    .status_toggle       (status_toggle),
+    .status_words        (status_words),
+    .status_taken_toggle (status_taken_toggle)
+  );
+
+  coef_store u_coef_store (
+    .q_clk          (q_clk),
+    .engine_read    (engine_read),
+    .engine_address (engine_address),
+    .doppler_word   (doppler_word),
+    .delay_word     (delay_word),
+    .coef_write     (coef_write),
+    .coef_table     (coef_table),
+    .coef_address   (coef_address),
+    .coef_data      (coef_data),
+    .coef_accept    (coef_accept)
+  );
+
+  poly_engine u_poly_engine (
+    .q_clk            (q_clk),
+    .rst_q            (rst_q),
+    .take             (take),
+    .take_block_start (take_block_start),
+    .segment_write    (segment_write),
+    .segment_value    (segment_value),
+    .engine_ready     (engine_ready),
+    .engine_read      (engine_read),
+    .engine_address   (engine_address),
+    .doppler_word     (doppler_word),
+    .delay_word       (delay_word),
+    .poly_apply       (poly_apply),
+    .omega_all        (omega_all),
+    .tau_all          (tau_all),
+    .engine_armed     (engine_armed),
+    .engine_segment   (engine_segment)
+  );
+
+  always #2 q_clk = ~q_clk;
+
+  int cycle = 0;
+  int errors = 0;
+
+  task automatic fail(input string text);
+    $display("FAIL cycle %0d: %s", cycle, text);
+    errors++;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Bit-serial CRC-16/CCITT-FALSE
+  // ----------------------------------------------------------------------------
+
+  function automatic logic [15:0] crc_serial(input byte_list_t bytes);
+    logic [15:0] crc;
+    logic        feedback;
+    crc = 16'hFFFF;
+    foreach (bytes[index]) begin
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        feedback = crc[15] ^ bytes[index][bit_index];
+        crc      = {crc[14:0], 1'b0};
+        if (feedback) begin
+          crc = crc ^ 16'h1021;
+        end
+      end
+    end
+    return crc;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Expected effects, filled in stream order by the packet model
+  // ----------------------------------------------------------------------------
+
+  typedef struct {
+    logic [7:0]  destination;
+    logic [15:0] crc_errors;
+    logic [15:0] framing_errors;
+    logic [15:0] command_errors;
+    logic [7:0]  flags;
+    int          packet;
+  } status_t;
+
+  logic [41:0] weight_expected [$];
+  logic [72:0] coef_expected [$];
+  logic [3:0]  segment_expected [$];
+  logic [4:0]  bank_expected [$];
+  status_t     status_expected [$];
+
+  int          model_crc_errors = 0;
+  int          model_framing_errors = 0;
+  int          model_command_errors = 0;
+  bit          model_armed = 1'b0;
+  int          model_segment = 0;
+  bit          model_bank = 1'b0;
+  bit          merge_status = 1'b0;
+  int          packets_sent = 0;
+
+  function automatic int little(input byte_list_t payload, input int position, input int count);
+    int value;
+    value = 0;
+    for (int index = count - 1; index >= 0; index--) begin
+      value = (value << 8) | payload[position + index];
+    end
+    return value;
+  endfunction
+
+  // Commands of section 6.3, executed on a packet that passed
+  task automatic execute_model(input byte_list_t payload, input logic [7:0] source);
+    int  pointer;
+    int  length;
+    bit  status_seen;
+    length      = payload.size();
+    pointer     = 0;
+    status_seen = merge_status;
+    while (pointer < length) begin
+      int opcode;
+      int remaining;
+      opcode    = payload[pointer];
+      remaining = length - pointer;
+      case (opcode)
+        1: begin
+          int address;
+          int count;
+          if (remaining < 4) begin
+            model_command_errors++;
+            return;
+          end
+          address = payload[pointer + 1] | ((payload[pointer + 2] & 3) << 8);
+          count   = payload[pointer + 3];
+          if (count == 0 || count > 63 || remaining < 4 + 4 * count) begin
+            model_command_errors++;
+            return;
+          end
+          for (int word = 0; word < count; word++) begin
+            weight_expected.push_back({10'((address + word) % 1024), 32'(little(payload, pointer + 4 + 4 * word, 4))});
+          end
+          pointer += 4 + 4 * count;
+        end
+        2: begin
+          int table_number;
+          int address;
+          int count;
+          if (remaining < 4) begin
+            model_command_errors++;
+            return;
+          end
+          table_number = payload[pointer + 1];
+          address      = payload[pointer + 2];
+          count        = payload[pointer + 3];
+          if (count == 0 || count > 31 || table_number > 1 || remaining < 4 + 8 * count) begin
+            model_command_errors++;
+            return;
+          end
+          for (int word = 0; word < count; word++) begin
+            logic [63:0] data;
+            data = {32'(little(payload, pointer + 8 + 8 * word, 4)), 32'(little(payload, pointer + 4 + 8 * word, 4))};
+            coef_expected.push_back({1'(table_number), 8'((address + word) % 256), data});
+          end
+          pointer += 4 + 8 * count;
+        end
+        3: begin
+          if (remaining < 2 || payload[pointer + 1] > 15) begin
+            model_command_errors++;
+            return;
+          end
+          segment_expected.push_back(4'(payload[pointer + 1]));
+          model_armed   = 1'b1;
+          model_segment = payload[pointer + 1];
+          pointer += 2;
+        end
+        4: begin
+          logic [7:0] control;
+          if (remaining < 2) begin
+            model_command_errors++;
+            return;
+          end
+          control = payload[pointer + 1];
+          if (control[6:4] != 3'd0) begin
+            model_command_errors++;
+            return;
+          end
+          bank_expected.push_back({control[7], control[3:0]});
+          model_bank ^= control[7];
+          pointer += 2;
+        end
+        5: begin
+          if (!status_seen) begin
+            status_t entry;
+            entry.destination    = source;
+            entry.crc_errors     = 16'(model_crc_errors);
+            entry.framing_errors = 16'(model_framing_errors);
+            entry.command_errors = 16'(model_command_errors);
+            entry.flags          = {4'(model_segment), 2'b00, model_armed, model_bank};
+            entry.packet         = packets_sent;
+            status_expected.push_back(entry);
+          end
+          status_seen = 1'b1;
+          pointer += 1;
+        end
+        default: begin
+          model_command_errors++;
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Beat sources
+  // ----------------------------------------------------------------------------
+
+  beat_t sample_queue [$];
+  beat_t cfg_queue [$];
+
+  task automatic send_packet(input logic [7:0] destination, input byte_list_t payload, input fault_t fault);
+    byte_list_t  bytes;
+    byte_list_t  covered;
+    logic [15:0] crc;
+    int          count_field;
+    int          beats;
+    if (payload.size() > 255) begin
+      fail("test payload over 255 bytes");
+    end
+    count_field = payload.size();
+    if (fault == COUNT_LOW) count_field--;
+    if (fault == COUNT_HIGH) count_field++;
+    bytes.push_back((fault == BAD_START) ? 8'h7D : 8'h7E);
+    bytes.push_back(destination);
+    bytes.push_back(SOURCE);
+    bytes.push_back(8'(count_field));
+    foreach (payload[index]) begin
+      bytes.push_back(payload[index]);
+    end
+    covered = bytes[1:$];
+    crc = crc_serial(covered);
+    if (fault == BAD_CRC) crc ^= 16'h0100;
+    bytes.push_back(crc[15:8]);
+    bytes.push_back(crc[7:0]);
+    bytes.push_back((fault == BAD_STOP) ? 8'h7E : 8'h7F);
+    if (fault == LATE_LAST) begin
+      repeat (24) bytes.push_back(8'h7F);
+    end
+
+    beats = (bytes.size() + 7) / 8;
+    for (int beat = 0; beat < beats; beat++) begin
+      beat_t entry;
+      entry.data = '0;
+      entry.keep = '0;
+      entry.user = 8'h80;
+      entry.last = (beat == beats - 1);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (8 * beat + lane < bytes.size()) begin
+          entry.data[8*lane +: 8] = bytes[8 * beat + lane];
+          entry.keep[lane]        = 1'b1;
+        end
+      end
+      if (fault == BAD_KEEP && beat == 1) begin
+        entry.keep = 8'h7F;
+      end
+      cfg_queue.push_back(entry);
+    end
+
+    // Packet judgement of section 6.2
+    if (fault inside {BAD_START, BAD_STOP, COUNT_LOW, COUNT_HIGH, BAD_KEEP, LATE_LAST}) begin
+      model_framing_errors++;
+    end else if (fault == BAD_CRC) begin
+      model_crc_errors++;
+    end else if (destination == SLICE || destination == 8'hFF) begin
+      execute_model(payload, SOURCE);
+    end
+    packets_sent++;
+  endtask
+
+  // Four beats a vector, pair by pair
+  int vectors_queued = 0;
+
+  task automatic queue_vectors(input int count);
+    for (int vector = 0; vector < count; vector++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        beat_t entry;
+        entry.data = {$urandom, $urandom};
+        entry.keep = 8'hFF;
+        entry.user = {2'b00, 3'(2 * pair + 1), 3'(2 * pair)};
+        entry.last = 1'b0;
+        sample_queue.push_back(entry);
+      end
+      vectors_queued++;
+    end
+  endtask
+
+  task automatic queue_sample_beat(input logic [7:0] user, input logic [7:0] keep);
+    beat_t entry;
+    entry.data = {$urandom, $urandom};
+    entry.keep = keep;
+    entry.user = user;
+    entry.last = 1'b0;
+    sample_queue.push_back(entry);
+  endtask
+
+  int  idle_percent = 20;
+  bit  offering = 1'b0;
+  bit  offer_cfg = 1'b0;
+  bit  beat_accepted = 1'b0;
+
+  always @(negedge q_clk) begin
+    if (beat_accepted) begin
+      if (offer_cfg) begin
+        void'(cfg_queue.pop_front());
+      end else begin
+        void'(sample_queue.pop_front());
+      end
+      offering = 1'b0;
+    end
+    if (!offering && ($urandom_range(99) >= idle_percent)) begin
+      if (cfg_queue.size() > 0 && (sample_queue.size() == 0 || $urandom_range(1))) begin
+        offering  = 1'b1;
+        offer_cfg = 1'b1;
+      end else if (sample_queue.size() > 0) begin
+        offering  = 1'b1;
+        offer_cfg = 1'b0;
+      end
+    end
+    s_axis_tvalid <= offering;
+    if (offering) begin
+      beat_t entry;
+      entry = offer_cfg ? cfg_queue[0] : sample_queue[0];
+      s_axis_tdata <= entry.data;
+      s_axis_tkeep <= entry.keep;
+      s_axis_tuser <= entry.user;
+      s_axis_tlast <= entry.last;
+    end else begin
+      s_axis_tdata <= {$urandom, $urandom};
+      s_axis_tuser <= 8'($urandom);
+      s_axis_tlast <= 1'($urandom);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Frame phase, egress room, bank and status partners
+  // ----------------------------------------------------------------------------
+
+  bit frames_on = 1'b1;
+  bit lose_frame = 1'b0;
+  int room_percent = 100;
+  int frame_phase = 0;
+  bit skip_next_start = 1'b0;
+
+  always @(negedge q_clk) begin
+    frame_phase   = (frame_phase + 1) % 8;
+    q_frame_start <= 1'b0;
+    q_frame_lost  <= 1'b0;
+    if (frame_phase == 0) begin
+      if (lose_frame) begin
+        q_frame_lost <= 1'b1;
+        lose_frame   = 1'b0;
+      end else begin
+        q_frame_start <= frames_on;
+      end
+    end
+    vector_room <= ($urandom_range(99) < room_percent);
+  end
+
+  bit bank_hold = 1'b0;
+  int bank_delay = 0;
+  int bank_applied = 0;
+
+  always @(negedge q_clk) begin
+    if (rst_core_q) begin
+      bank_done   <= 1'b0;
+      active_bank <= 1'b0;
+      bank_delay  = 0;
+    end else if (bank_request && !bank_done && !bank_hold) begin
+      if (bank_delay == 0) begin
+        bank_delay = $urandom_range(40, 3);
+      end else if (--bank_delay == 0) begin
+        bank_done <= 1'b1;
+        bank_applied++;
+        if (bank_swap) begin
+          active_bank <= !active_bank;
+        end
+      end
+    end else if (!bank_request && bank_done) begin
+      if (bank_delay == 0) begin
+        bank_delay = $urandom_range(6, 1);
+      end else if (--bank_delay == 0) begin
+        bank_done <= 1'b0;
+      end
+    end
+  end
+
+  bit          status_hold = 1'b0;
+  int          status_delay = 0;
+  int          status_packets = 0;
+  logic [15:0] snapshot [int][3];
+
+  always @(negedge q_clk) begin
+    if (status_toggle && !status_taken_toggle && !status_hold) begin
+      if (status_delay == 0) begin
+        status_delay = $urandom_range(30, 8);
+      end else if (--status_delay == 0) begin
+        status_taken_toggle <= 1'b1;
+      end
+    end else if (!status_toggle && status_taken_toggle) begin
+      if (status_delay == 0) begin
+        status_delay = $urandom_range(6, 1);
+      end else if (--status_delay == 0) begin
+        status_taken_toggle <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Checks, sampled at the rising edge before the registers move
+  // ----------------------------------------------------------------------------
+
+  // Sample model of sections 5.2 and 5.3
+  logic [255:0] vector_expected [$];
+  logic [255:0] partial;
+  int           next_pair = 0;
+  bit           pair_wait = 1'b1;
+  beat_t        held_beat;
+  bit           beat_held = 1'b0;
+  int           writes = 0;
+  int           takes = 0;
+  int           vectors_taken = 0;
+  bit           take_expected = 1'b0;
+  bit           room_previous = 1'b0;
+  bit           ready_expected = 1'b0;
+  bit           hold = 1'b0;
+  int           model_vector_errors = 0;
+  int           model_skipped = 0;
+  int           model_resync = 0;
+  int           block_starts = 0;
+  int           last_beats = 0;
+  int           done_pulses = 0;
+  int           max_fill = 0;
+  int           all_writes = 0;
+  int           all_takes = 0;
+  int           all_vector_errors = 0;
+  int           all_resync = 0;
+  int           weights_seen = 0;
+  int           coefs_seen = 0;
+  int           ready_first_taken = 0;
+  bit           ready_previous = 1'b0;
+  logic [4:0]   bank_held;
+  bit           request_previous = 1'b0;
+  bit           status_previous = 1'b0;
+  logic [159:0] status_held;
+
+  task automatic model_sample_beat(input beat_t entry, input bit clear);
+    bit clean;
+    bit first;
+    bit next;
+    if (clear) begin
+      return;
+    end
+    clean = !entry.user[6] && entry.keep == 8'hFF;
+    first = clean && entry.user[5:0] == 6'o10;
+    next  = clean && entry.user[2:0] == 3'(2 * next_pair) && entry.user[5:3] == 3'(2 * next_pair + 1);
+    if (pair_wait) begin
+      if (first) begin
+        partial[63:0] = entry.data;
+        next_pair     = 1;
+        pair_wait     = 1'b0;
+      end
+    end else if (next) begin
+      partial[64*next_pair +: 64] = entry.data;
+      if (next_pair == 3) begin
+        vector_expected.push_back(partial);
+        next_pair = 0;
+      end else begin
+        next_pair++;
+      end
+    end else begin
+      model_vector_errors++;
+      all_vector_errors++;
+      if (first) begin
+        partial[63:0] = entry.data;
+        next_pair     = 1;
+      end else begin
+        pair_wait = 1'b1;
+      end
+    end
+  endtask
+
+  always @(posedge q_clk) begin
+    bit clear;
+    bit resets;
+    int fill;
+    cycle++;
+    clear  = rst_q || rst_half_q;
+    resets = rst_q || rst_half_q || rst_core_q;
+
+    // Counters seen now hold every event up to the last cycle
+    if (vector_errors !== 16'(model_vector_errors) || skipped_frames !== 16'(model_skipped) || resync_frames !== 16'(model_resync)) begin
+      fail($sformatf("counters %0d %0d %0d, expected %0d %0d %0d", vector_errors, skipped_frames, resync_frames,
+                     model_vector_errors, model_skipped, model_resync));
+      model_vector_errors = vector_errors;
+      model_skipped       = skipped_frames;
+      model_resync        = resync_frames;
+    end
+
+    // Ready
+    if (s_axis_tready !== ready_expected) begin
+      fail($sformatf("s_axis_tready %b, expected %b", s_axis_tready, ready_expected));
+    end
+    if (s_axis_tready && !ready_previous && s_axis_tvalid) begin
+      ready_first_taken++;
+    end
+    ready_previous = s_axis_tready;
+
+    // Vectors into the lane FIFOs
+    if (fifo_write) begin
+      if (vector_expected.size() == 0) begin
+        fail("unexpected FIFO write");
+      end else begin
+        logic [255:0] vector;
+        vector = vector_expected.pop_front();
+        if (fifo_vector !== vector) begin
+          fail("FIFO vector differs");
+        end
+      end
+      if (fifo_write_index !== 3'(writes)) begin
+        fail($sformatf("FIFO write slot %0d, expected %0d", fifo_write_index, writes % 8));
+      end
+      writes++;
+      all_writes++;
+    end
+
+    // Takes
+    if (take !== take_expected) begin
+      fail($sformatf("take %b, expected %b", take, take_expected));
+    end
+    if (take) begin
+      if (take_index !== 3'(takes)) begin
+        fail($sformatf("take slot %0d, expected %0d", take_index, takes % 8));
+      end
+      if (take_block_start !== (vectors_taken > 0 && vectors_taken % 256 == 0)) begin
+        fail($sformatf("take_block_start %b at vector %0d", take_block_start, vectors_taken));
+      end
+      if (take_block_start) begin
+        block_starts++;
+      end
+      takes++;
+      vectors_taken++;
+      all_takes++;
+    end
+    fill = writes - takes;
+    if (fill > max_fill) begin
+      max_fill = fill;
+    end
+    if (fill > 8 || fill < 0) begin
+      fail($sformatf("FIFO fill %0d", fill));
+    end
+    take_expected = q_frame_start && !q_frame_lost && fill > 0 && room_previous && !resets;
+    if (!rst_q) begin
+      if (q_frame_start && !q_frame_lost && !take_expected) model_skipped++;
+      if (q_frame_lost) model_resync++;
+      if (q_frame_lost) all_resync++;
+    end
+    room_previous = vector_room;
+
+    // Sample beats are assembled one cycle after they are taken
+    if (beat_held) begin
+      model_sample_beat(held_beat, clear);
+    end
+    beat_held = 1'b0;
+    if (s_axis_tvalid && s_axis_tready && !s_axis_tuser[7]) begin
+      held_beat.data = s_axis_tdata;
+      held_beat.keep = s_axis_tkeep;
+      held_beat.user = s_axis_tuser;
+      beat_held      = 1'b1;
+    end
+
+    // Configuration packets end with ready held low until cfg_done
+    if (s_axis_tvalid && s_axis_tready && s_axis_tuser[7] && s_axis_tlast) begin
+      snapshot[last_beats][0] = vector_errors;
+      snapshot[last_beats][1] = skipped_frames;
+      snapshot[last_beats][2] = resync_frames;
+      last_beats++;
+      hold = 1'b1;
+    end else if (cfg_done) begin
+      hold = 1'b0;
+    end
+    if (cfg_done) begin
+      done_pulses++;
+    end
+    ready_expected = !resets && fill <= 6 && !hold;
+
+    // Command effects
+    if (weight_write) begin
+      weights_seen++;
+      if (bank_request) begin
+        fail("weight write while a bank command is open");
+      end
+      if (weight_expected.size() == 0) begin
+        fail($sformatf("unexpected weight write %h %h", weight_address, weight_data));
+      end else begin
+        logic [41:0] expected;
+        expected = weight_expected.pop_front();
+        if ({weight_address, weight_data} !== expected) begin
+          fail($sformatf("weight write %h %h, expected %h %h", weight_address, weight_data, expected[41:32], expected[31:0]));
+        end
+      end
+    end
+    if (coef_write && coef_accept) begin
+      coefs_seen++;
+      if (coef_expected.size() == 0) begin
+        fail("unexpected coefficient write");
+      end else begin
+        logic [72:0] expected;
+        expected = coef_expected.pop_front();
+        if ({coef_table, coef_address, coef_data} !== expected) begin
+          fail($sformatf("coefficient write %b %h %h, expected %h", coef_table, coef_address, coef_data, expected));
+        end
+      end
+    end
+    if (segment_write) begin
+      if (!engine_ready) begin
+        fail("segment write while the engine is busy");
+      end
+      if (segment_expected.size() == 0) begin
+        fail("unexpected segment write");
+      end else if (segment_value !== segment_expected.pop_front()) begin
+        fail("segment value differs");
+      end
+    end
+
+    // Bank handshake
+    if (bank_request && !request_previous) begin
+      if (bank_done) begin
+        fail("bank request raised before done fell");
+      end
+      bank_held = {bank_swap, bank_set};
+      if (bank_expected.size() == 0) begin
+        fail("unexpected bank request");
+      end else if (bank_held !== bank_expected.pop_front()) begin
+        fail("bank command differs");
+      end
+    end
+    if (bank_request && request_previous && {bank_swap, bank_set} !== bank_held) begin
+      fail("bank command changed while requested");
+    end
+    if (!bank_request && request_previous && !bank_done && !rst_core_q) begin
+      fail("bank request fell before done");
+    end
+    if (bank_request && !bank_done && s_axis_tvalid && s_axis_tready && s_axis_tuser[7]) begin
+      fail("configuration beat taken while a bank command is open");
+    end
+    request_previous = bank_request;
+
+    // Status packets
+    if (status_toggle && !status_previous) begin
+      check_status();
+      status_held = status_words;
+    end
+    if (status_toggle && status_previous && status_words !== status_held) begin
+      fail("status words changed while requested");
+    end
+    status_previous = status_toggle;
+
+    // Resets clear the lanes and the model with them
+    if (clear) begin
+      vector_expected.delete();
+      next_pair = 0;
+      pair_wait = 1'b1;
+      writes    = 0;
+      takes     = 0;
+      vectors_taken = 0;
+    end
+    if (rst_q) begin
+      model_vector_errors  = 0;
+      model_skipped        = 0;
+      model_resync         = 0;
+      hold                 = 1'b0;
+    end
+  end
+
+  task automatic check_status();
+    byte_list_t  bytes;
+    byte_list_t  covered;
+    status_t     entry;
+    logic [15:0] crc;
+    status_packets++;
+    for (int index = 0; index < 20; index++) begin
+      bytes.push_back(status_words[8*index +: 8]);
+    end
+    covered = bytes[1:16];
+    crc = crc_serial(covered);
+    if ({bytes[17], bytes[18]} !== crc) begin
+      fail($sformatf("status CRC %h, expected %h", {bytes[17], bytes[18]}, crc));
+    end
+    if (bytes[0] != 8'h7E || bytes[2] != SLICE || bytes[3] != 8'd13 || bytes[19] != 8'h7F) begin
+      fail("status framing bytes differ");
+    end
+    if (status_expected.size() == 0) begin
+      fail("unexpected status packet");
+      return;
+    end
+    entry = status_expected.pop_front();
+    if (bytes[1] != entry.destination) begin
+      fail("status destination differs");
+    end
+    if (status_words[47:32] !== entry.crc_errors || status_words[63:48] !== entry.framing_errors ||
+        status_words[79:64] !== entry.command_errors) begin
+      fail($sformatf("status parser counters %0d %0d %0d, expected %0d %0d %0d", status_words[47:32], status_words[63:48],
+                     status_words[79:64], entry.crc_errors, entry.framing_errors, entry.command_errors));
+    end
+    if (bytes[16] != entry.flags) begin
+      fail($sformatf("status flags %h, expected %h", bytes[16], entry.flags));
+    end
+    for (int counter = 0; counter < 3; counter++) begin
+      logic [15:0] value;
+      logic [15:0] current;
+      value   = status_words[80 + 16*counter +: 16];
+      current = (counter == 0) ? vector_errors : (counter == 1) ? skipped_frames : resync_frames;
+      if (value < snapshot[entry.packet][counter] || value > current) begin
+        fail($sformatf("status ingress counter %0d is %0d, outside %0d to %0d", counter, value, snapshot[entry.packet][counter], current));
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Tests
+  // ----------------------------------------------------------------------------
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge q_clk);
+  endtask
+
+  task automatic wait_config_idle();
+    do begin
+      @(negedge q_clk);
+    end while (cfg_queue.size() > 0 || offer_cfg && offering || hold || u_parser.state != 0 ||
+               status_toggle || status_taken_toggle || bank_request || bank_done);
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_samples_idle();
+    do begin
+      @(negedge q_clk);
+    end while (sample_queue.size() > 0 || offering);
+    wait_cycles(4);
+  endtask
+
+  task automatic pulse_reset(input int which);
+    @(negedge q_clk);
+    if (which == 0) rst_q = 1'b1;
+    if (which == 1) rst_half_q = 1'b1;
+    if (which == 2) rst_core_q = 1'b1;
+    wait_cycles(4);
+    rst_q      = 1'b0;
+    rst_half_q = 1'b0;
+    rst_core_q = 1'b0;
+    if (which == 0) begin
+      model_crc_errors     = 0;
+      model_framing_errors = 0;
+      model_command_errors = 0;
+      model_armed          = 1'b0;
+      model_segment        = 0;
+    end
+    if (which == 2) begin
+      model_bank = 1'b0;
+    end
+  endtask
+
+  function automatic byte_list_t weights_command(input int address, input int count);
+    byte_list_t bytes;
+    bytes.push_back(8'h01);
+    bytes.push_back(8'(address));
+    bytes.push_back(8'(address >> 8));
+    bytes.push_back(8'(count));
+    for (int index = 0; index < 4 * count; index++) begin
+      bytes.push_back(8'($urandom));
+    end
+    return bytes;
+  endfunction
+
+  function automatic byte_list_t coefs_command(input int table_number, input int address, input int count);
+    byte_list_t bytes;
+    bytes.push_back(8'h02);
+    bytes.push_back(8'(table_number));
+    bytes.push_back(8'(address));
+    bytes.push_back(8'(count));
+    for (int index = 0; index < 8 * count; index++) begin
+      bytes.push_back(8'($urandom));
+    end
+    return bytes;
+  endfunction
+
+  function automatic byte_list_t concat(input byte_list_t first, input byte_list_t second);
+    byte_list_t bytes;
+    bytes = first;
+    foreach (second[index]) begin
+      bytes.push_back(second[index]);
+    end
+    return bytes;
+  endfunction
+
+  byte_list_t segment_5 = '{8'h03, 8'h05};
+  byte_list_t bank_swap_3 = '{8'h04, 8'h83};
+  byte_list_t bank_set_9 = '{8'h04, 8'h09};
+  byte_list_t status_command = '{8'h05};
+
+  initial begin
+    byte_list_t payload;
+    byte_list_t check;
+
+    // Check value of the CRC model
+    check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    if (crc_serial(check) != 16'h29B1) begin
+      fail("CRC model check value");
+    end
+
+    wait_cycles(6);
+    rst_q      = 1'b0;
+    rst_half_q = 1'b0;
+    rst_core_q = 1'b0;
+
+    // Samples alone, through the first block start, with errors between
+    room_percent = 80;
+    queue_vectors(100);
+    queue_sample_beat(8'o32, 8'hFF);
+    queue_vectors(2);
+    queue_sample_beat(8'o10, 8'hFF);
+    queue_sample_beat(8'o10, 8'hFF);
+    queue_vectors(1);
+    queue_sample_beat(8'o10, 8'h7F);
+    queue_sample_beat(8'o32, 8'hFF);
+    queue_vectors(1);
+    queue_sample_beat(8'o10 | 8'h40, 8'hFF);
+    queue_vectors(200);
+    wait_samples_idle();
+    room_percent = 100;
+    queue_vectors(20);
+    wait_samples_idle();
+    wait_cycles(40);
+    if (block_starts == 0) begin
+      fail("no block start seen");
+    end
+
+    // Configuration interleaved with samples
+    queue_vectors(300);
+    send_packet(8'hFF, weights_command(10'h3FE, 5), CLEAN);
+    send_packet(SLICE, coefs_command(0, 8'hFE, 3), CLEAN);
+    send_packet(SLICE, coefs_command(1, 8'h10, 2), CLEAN);
+    send_packet(SLICE, concat(segment_5, bank_swap_3), CLEAN);
+    send_packet(SLICE, weights_command(10'h100, 8), CLEAN);
+    send_packet(SLICE, concat(bank_set_9, bank_swap_3), CLEAN);
+    send_packet(SLICE, weights_command(10'h200, 2), CLEAN);
+    wait_config_idle();
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // Packets that fail, each followed by a good one
+    send_packet(SLICE, weights_command(10'h000, 4), BAD_CRC);
+    send_packet(SLICE, weights_command(10'h010, 4), BAD_START);
+    send_packet(SLICE, weights_command(10'h020, 4), BAD_STOP);
+    send_packet(SLICE, weights_command(10'h030, 4), COUNT_LOW);
+    send_packet(SLICE, weights_command(10'h040, 4), COUNT_HIGH);
+    send_packet(SLICE, weights_command(10'h050, 4), BAD_KEEP);
+    send_packet(SLICE, weights_command(10'h060, 60), LATE_LAST);
+    send_packet(SLICE, weights_command(10'h070, 1), CLEAN);
+
+    // A foreign packet that carries a whole packet for this slice
+    payload = weights_command(10'h080, 2);
+    check = '{8'h7E, SLICE, SOURCE, 8'd10};
+    payload = concat(concat(check, weights_command(10'h090, 1)), payload);
+    send_packet(8'h24, payload, CLEAN);
+    send_packet(8'hFF, weights_command(10'h0A0, 1), CLEAN);
+    send_packet(SLICE, '{}, CLEAN);
+    wait_config_idle();
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // Command errors, with a good command before and after
+    check = '{8'h01, 8'h00, 8'h00, 8'h00};
+    send_packet(SLICE, concat(concat(weights_command(10'h0B0, 1), check), weights_command(10'h0C0, 1)), CLEAN);
+    check = '{8'h01, 8'hB8, 8'h00, 8'd64};
+    send_packet(SLICE, concat(concat(concat(weights_command(10'h0B1, 1), check), weights_command(10'h0C1, 10)), segment_5), CLEAN);
+    check = '{8'h02, 8'h00, 8'h20, 8'd32};
+    send_packet(SLICE, concat(concat(concat(weights_command(10'h0B2, 1), check), weights_command(10'h0C2, 10)), segment_5), CLEAN);
+    send_packet(SLICE, concat(concat(weights_command(10'h0B3, 1), coefs_command(2, 8'h20, 1)), segment_5), CLEAN);
+    check = '{8'h03, 8'h10};
+    send_packet(SLICE, concat(concat(weights_command(10'h0B4, 1), check), segment_5), CLEAN);
+    check = '{8'h04, 8'h10};
+    send_packet(SLICE, concat(concat(weights_command(10'h0B5, 1), check), segment_5), CLEAN);
+    check = '{8'h06};
+    send_packet(SLICE, concat(concat(weights_command(10'h0B6, 1), check), segment_5), CLEAN);
+    check = '{8'h00};
+    send_packet(SLICE, concat(concat(weights_command(10'h0B7, 1), check), segment_5), CLEAN);
+    payload = weights_command(10'h0B9, 3);
+    void'(payload.pop_back());
+    send_packet(SLICE, concat(weights_command(10'h0BA, 1), payload), CLEAN);
+    check = '{8'h04};
+    send_packet(SLICE, concat(weights_command(10'h0BB, 1), check), CLEAN);
+    wait_config_idle();
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // Longest payload: 255 bytes
+    payload = concat(concat(weights_command(10'h300, 62), segment_5), status_command);
+    if (payload.size() != 255) begin
+      fail("long payload is not 255 bytes");
+    end
+    send_packet(SLICE, payload, CLEAN);
+    wait_config_idle();
+
+    // Requests that merge: two in one packet, and one behind a waiting packet
+    send_packet(SLICE, concat(status_command, concat(weights_command(10'h3C0, 2), status_command)), CLEAN);
+    wait_config_idle();
+    status_hold = 1'b1;
+    send_packet(SLICE, status_command, CLEAN);
+    merge_status = 1'b1;
+    send_packet(SLICE, concat(weights_command(10'h3D0, 1), status_command), CLEAN);
+    merge_status = 1'b0;
+    wait_cycles(300);
+    status_hold = 1'b0;
+    wait_config_idle();
+    wait_samples_idle();
+
+    // rst_core_q ends an open bank command
+    bank_hold = 1'b1;
+    send_packet(SLICE, concat(bank_swap_3, weights_command(10'h3E0, 2)), CLEAN);
+    wait_cycles(150);
+    if (!bank_request) begin
+      fail("bank request not raised");
+    end
+    if (weight_expected.size() != 2) begin
+      fail("weights ran ahead of the bank command");
+    end
+    bank_hold = 1'b0;
+    pulse_reset(2);
+    wait_config_idle();
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // rst_q in mid-packet and mid-vector, with no source pause
+    queue_vectors(40);
+    payload = weights_command(10'h010, 40);
+    payload[0] = 8'h7E;
+    send_packet(SLICE, payload, CLEAN);
+    weight_expected.delete();
+    wait_cycles(12);
+    pulse_reset(0);
+    model_framing_errors = 1;
+    wait_config_idle();
+    wait_samples_idle();
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // rst_half_q in mid-traffic, and a resync frame
+    queue_vectors(60);
+    wait_cycles(60);
+    pulse_reset(1);
+    wait_cycles(30);
+    lose_frame = 1'b1;
+    wait_cycles(30);
+    lose_frame = 1'b1;
+    wait_samples_idle();
+
+    // FIFO full: the egress stops reserving room
+    room_percent = 0;
+    idle_percent = 0;
+    queue_vectors(30);
+    wait_cycles(200);
+    room_percent = 100;
+    wait_samples_idle();
+    wait_cycles(40);
+
+    if (weight_expected.size() != 0 || coef_expected.size() != 0 || segment_expected.size() != 0 ||
+        bank_expected.size() != 0 || status_expected.size() != 0) begin
+      fail($sformatf("effects left over: %0d weights, %0d coefficients, %0d segments, %0d banks, %0d status",
+                     weight_expected.size(), coef_expected.size(), segment_expected.size(), bank_expected.size(),
+                     status_expected.size()));
+    end
+    if (done_pulses != last_beats) begin
+      fail($sformatf("%0d cfg_done pulses for %0d last beats", done_pulses, last_beats));
+    end
+    if (u_parser.crc_errors != 16'(model_crc_errors) || u_parser.framing_errors != 16'(model_framing_errors) ||
+        u_parser.command_errors != 16'(model_command_errors)) begin
+      fail("parser counters differ");
+    end
+
+    $display("frontend: %0d vectors written, %0d taken, %0d block starts, fill at most %0d, %0d vector errors, %0d resync frames",
+             all_writes, all_takes, block_starts, max_fill, all_vector_errors, all_resync);
+    $display("frontend: %0d packets, %0d weight words, %0d coefficient words, %0d bank changes, %0d status packets, %0d beats taken as ready rose",
+             packets_sent, weights_seen, coefs_seen, bank_applied, status_packets, ready_first_taken);
+    if (errors == 0) begin
+      $display("frontend: PASS");
+    end else begin
+      $display("frontend: FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Monitor of the driver's handshake, after the checks of this edge
+  always @(posedge q_clk) begin
+    beat_accepted <= s_axis_tvalid && s_axis_tready;
+  end
+
+endmodule
