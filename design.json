@@ -12,8 +12,10 @@
     "rtl/cfg_parser.sv",
     "rtl/coef_store.sv",
     "rtl/poly_engine.sv",
+    "rtl/sine_table.sv",
     "rtl/beam_lane.sv",
     "rtl/lane_xbar.sv",
+    "rtl/weight_bank.sv",
     "rtl/precoder_unit.sv",
     "rtl/axis_egress.sv",
     "rtl/return_link.sv",
@@ -21,27 +23,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_half_n", "active": "low", "sync": false},
-    {"port": "rst_q_n", "active": "low", "sync": false}
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_q_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "prc_tb",
-    "files": ["model/prc_model.sv", "tb/prc_tb.sv"],
+    "files": [
+      "model/prc_model.sv",
+      "tb/prc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/prc_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/prc_func.sdc"]},
-  "goal": {"figure": "bench_msps_per_beam", "claimed": 35.16},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/prc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msps_per_beam",
+    "claimed": 35.16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
