@@ -101,7 +101,9 @@ synchronizer and one cycle of the slowest clock for every registered copy of
 the reset in another domain.
 
 While any of the three domains is in reset, ``s_axis_tready`` is low and no
-vector is taken. The table below gives what each reset does alone.
+vector is taken. For four frames after ``rst_core_n`` or ``rst_half_n`` ends,
+no vector is taken either, so that results still in flight cannot use the
+room of later vectors. These frames count as skipped frames. The table below gives what each reset does alone.
 
 .. table:: Effect of each reset alone
 
@@ -119,13 +121,17 @@ vector is taken. The table below gives what each reset does alone.
                   active delay (2.0) and frequency word (0). Drops every vector in
                   the lane FIFOs and in the lanes, the egress FIFO and any status
                   packet in it. Clears the vector count of section 8.
-                  ``m_axis_tvalid`` falls at once. The return link is not reset.
+                  ``m_axis_tvalid`` falls at once. Vectors that the precoder units
+                  already hold are still sent when the egress has room for them.
+                  The return link is not reset.
    ``rst_core_n`` Stops both precoder units and drops the vectors they hold.
                   Selects bank 0 and set 0 as active, and drops a bank command
-                  that has not applied yet. The egress keeps a beat that it
-                  offers until it is taken, and sends the rest of a status packet
-                  that it has begun; it then offers no new vector until the
-                  reset ends. Weight and coefficient memories keep their contents.
+                  that has not applied yet. Vectors in the lanes when it is
+                  asserted are sent only if the egress has room for them. The
+                  egress keeps a beat that it offers until it is taken, and sends
+                  the rest of a status packet that it has begun. The rest of a
+                  vector that it has begun follows after the reset ends. Weight
+                  and coefficient memories keep their contents.
    ============== ==================================================================
 
 After a reset ends, the first beat offered on the ingress in the cycle that

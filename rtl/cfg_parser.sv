@@ -422,7 +422,11 @@ module cfg_parser (
             command_address <= command_address + 10'd1;
             pointer         <= pointer + 8'd4;
             words_left      <= words_left - 6'd1;
-            state           <= (words_left == 6'd1) ? COMMAND : COEF_LOW;
+            if (words_left == 6'd1) begin
+              state <= COMMAND;
+            end else begin
+              state <= COEF_LOW;
+            end
           end
         end
 
@@ -436,7 +440,11 @@ module cfg_parser (
 
         BANK_RAISE: begin
           if (rst_core_q || bank_raise) begin
-            state <= rst_core_q ? COMMAND : BANK_WAIT;
+            if (rst_core_q) begin
+              state <= COMMAND;
+            end else begin
+              state <= BANK_WAIT;
+            end
           end
         end
 

@@ -1,0 +1,40 @@
+#!/bin/bash
+# ==============================================================================
+# run.sh   Four-state simulation of the control outputs after reset
+# ==============================================================================
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work=${PRC_WORK:-/var/cache/prc-work/reset_x}
+mkdir -p "$work"
+rm -f "$work/reset_x.vvp" "$work/compile.log" "$work/run.log"
+
+fail() {
+  echo "reset_x: FAIL, $1"
+  exit 1
+}
+
+# Design files in the order of the design description, then the kit models
+files=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+  || fail "cannot read the file list"
+sources=()
+for file in $files; do
+  [ -f "$root/$file" ] || fail "missing $file"
+  sources+=("$root/$file")
+done
+sources+=("$root"/sim/*.sv "$here/reset_x_tb.sv")
+
+if ! iverilog -g2012 -o "$work/reset_x.vvp" -s reset_x_tb "${sources[@]}" > "$work/compile.log" 2>&1; then
+  grep -v "sorry: constant selects" "$work/compile.log" | head -20
+  fail "the design does not compile, see $work/compile.log"
+fi
+
+timeout 600 vvp -n "$work/reset_x.vvp" > "$work/run.log" 2>&1
+status=$?
+grep "^reset_x:" "$work/run.log" | head -20
+if [ $status -ne 0 ]; then
+  fail "simulation ended with status $status, see $work/run.log"
+fi
+if ! grep -q "^reset_x: PASS" "$work/run.log"; then
+  exit 1
+fi
