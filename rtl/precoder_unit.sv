@@ -294,12 +294,21 @@ module precoder_unit #(
   // Complex sums
   // ----------------------------------------------------------------------------
 
+  // Two more carry-save levels ahead of one plain adder. Left as a four-input
+  // sum, synthesis built it as a ripple chain of about 1,000 ps.
+  logic [ROW-1:0] folded [2][4];
+
+  for (genvar c = 0; c < 2; c++) begin : folds
+    assign {folded[c][1], folded[c][0]} = carry_save(reduced[c][0], reduced[c][1], reduced[c][2]);
+    assign {folded[c][3], folded[c][2]} = carry_save(folded[c][0], folded[c][1], reduced[c][3]);
+  end
+
   logic signed [ROW-1:0] sum_i;
   logic signed [ROW-1:0] sum_q;
 
   always_ff @(posedge core_clk) begin
-    sum_i <= reduced[0][0] + reduced[0][1] + reduced[0][2] + reduced[0][3];
-    sum_q <= reduced[1][0] + reduced[1][1] + reduced[1][2] + reduced[1][3];
+    sum_i <= folded[0][2] + folded[0][3];
+    sum_q <= folded[1][2] + folded[1][3];
   end
 
   // ----------------------------------------------------------------------------
