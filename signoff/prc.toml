@@ -2,7 +2,7 @@
 # prc.toml   Sign-off configuration of the prc slice
 # ==============================================================================
 
-include = "signoff/prc.limits.toml"
+include = ["signoff/prc.limits.toml", "signoff/prc_power.toml"]
 design  = "design.json"
 patience = 6
 
@@ -24,3 +24,30 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# ------------------------------------------------------------------------------
+# Ports without a locked budget
+# ------------------------------------------------------------------------------
+
+# The slice address is a static strap, timed as an ingress input
+[[timing.port]]
+name     = ["slice_address*"]
+modes    = ["func"]
+input_ns = [0.100, 1.600]
+
+# Shift mode: tester budgets against the 10 ns scan clock
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "s_axis_*", "slice_address*", "m_axis_*", "rl_in_*", "rl_out_*", "div_sync"]
+modes     = ["shift"]
+input_ns  = [1.000, 4.000]
+output_ns = [0.000, 4.000]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the 16 chains are stitched after global placement"

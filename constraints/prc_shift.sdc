@@ -1,0 +1,68 @@
+# ==============================================================================
+# prc_shift.sdc   Scan shift constraints of the prc slice
+# ==============================================================================
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# The tester clock reaches every register through the root mux and the same
+# branch cells and trees as in function
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# scan_mode selects scan_clk at the clock root
+set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en selects the scan inputs of every register and opens the branch gates
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Boundary
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set tester_clock [at_mean_arrival scan_clk]
+
+# The tester drives every input 1 ns after its clock edge and samples every
+# output 4 ns before the next one
+set tester_inputs [get_ports {scan_in[*] div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+
+set_input_delay  {*}$tester_clock -max 4000 $tester_inputs
+set_input_delay  {*}$tester_clock -min 1000 $tester_inputs
+set_output_delay {*}$tester_clock -max 4000 [all_outputs]
+set_output_delay {*}$tester_clock -min 0    [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# The resets stay asynchronous in shift. The wire to each synchronizer's first
+# stage is bounded to one tester period, and hold is not checked on it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_half_n rst_q_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_half_n rst_q_n}]

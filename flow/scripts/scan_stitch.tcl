@@ -1,0 +1,126 @@
+# ==============================================================================
+# scan_stitch.tcl   Sixteen balanced scan chains by location
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set chain_count 16
+
+# A synchronizer's first stage must feed its second stage alone, so no chain
+# ends on one
+set first_stages {}
+foreach cell [get_cells {u_clock_reset/u_*_reset/stage1*}] {
+  lappend first_stages [[sta::sta_to_db_inst $cell] getName]
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops by location
+# ------------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $flops] < $chain_count} {
+  error "only [llength $flops] scan flops"
+}
+
+# Cut the die into vertical strips of equal flop count. Each chain runs north
+# through the west half of its strip and back south through the east half,
+# so that both its ends are near the scan pins on the south edge.
+set flops  [lsort -integer -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * [llength $flops] / $chain_count}]
+  set last  [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]
+  set strip [lrange $flops $first $last]
+  set half  [expr {[llength $strip] / 2}]
+  set order [concat \
+    [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+  set order [lmap entry $order {lindex $entry 0}]
+
+  set tail [llength $order]
+  while {[[lindex $order [incr tail -1]] getName] in $first_stages} {}
+  set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+  lappend chains $order
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+# Scan pins from west to east, so that the westmost strip takes the westmost
+# pair
+proc ports_west_to_east {pattern} {
+  set found {}
+  foreach port [get_ports $pattern] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    lappend found [list $bterm [[[lindex [$bterm getBPins] 0] getBBox] xMin]]
+  }
+  lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}
+}
+
+set scan_ins  [ports_west_to_east {scan_in[*]}]
+set scan_outs [ports_west_to_east {scan_out[*]}]
+if {[llength $scan_ins] != $chain_count || [llength $scan_outs] != $chain_count} {
+  error "expected $chain_count scan_in and scan_out ports"
+}
+
+proc net_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $output connect $net
+  }
+  return $net
+}
+
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+
+  [[lindex $order 0] findITerm SI] connect [net_of [lindex $scan_ins $chain]]
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    [[lindex $order $i] findITerm SI] connect [output_net [lindex $order [expr {$i - 1}]]]
+  }
+
+  # The chain leaves through an AND with scan_en in place of the RTL's tie
+  # cell, so that scan_out stays low outside shift as in the RTL
+  set last     [lindex $order end]
+  set out_port [lindex $scan_outs $chain]
+  set out_net  [net_of $out_port]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect [output_net $last]
+  [$gate findITerm B] connect [[$last findITerm SE] getNet]
+  [$gate findITerm Y] connect $out_net
+  $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $gate setPlacementStatus PLACED
+
+  utl::report "Scan chain $chain: [llength $order] flops, [[lindex $scan_ins $chain] getName] to [$out_port getName]"
+}
+
+# Cells added by placement and by stitching join the supplies
+global_connect

@@ -1,0 +1,52 @@
+.. ==============================================================================
+.. README.rst   Layout runs of the prc slice
+.. ==============================================================================
+
+=====================
+PRC layout runs
+=====================
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder. The table below
+lists them in order. Timing is the flow's own, at the slow corner (SS, 0.63 V,
+100 C) with the 5% derates and the specification's uncertainties, on
+placement parasitics and ideal clocks, so hold is only indicative until the
+tree is built. Overflow is the global placer's estimated routing overflow.
+Area is the standard-cell area with taps. The 18 SRAMs add 7,022 um2 to
+every run. The last row repeats run 04 from a clean checkout with the RTL of
+that time (105,255 cells). It took 10 min 40 s, and both checks passed.
+
+.. table:: Runs
+
+   =========================== ============= ======== ======== ========= =========== === ==========
+   Record                      Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow    DRC Area (um2)
+   =========================== ============= ======== ======== ========= =========== === ==========
+   ``01_first_floorplan``      floorplan     n/a      n/a      n/a       n/a         n/a 16,179
+   ``02_unclocked_scan_flops`` global place  n/a      n/a      n/a       n/a         n/a 16,179
+   ``03_clock_root_marks``     global place  n/a      n/a      n/a       n/a         n/a 16,179
+   ``04_global_place``         global place  -262.0   -8,940.8 11.9      0.23% tiles n/a 15,461
+   clean checkout, ``ci-flow`` global place  -212.7   -6,476.3 11.9      0.21% tiles n/a 15,508
+   =========================== ============= ======== ======== ========= =========== === ==========
+
+2 Commands
+==========
+
+Every stage is a target of the top Makefile, and each saves its database
+under ``build/prc/results``. A stage reruns only when its inputs have changed.
+
+.. table:: Stage targets
+
+   ================== ==================================================================
+   Target             Result
+   ================== ==================================================================
+   ``synth``          ``1_2_yosys.v`` and ``1_synth.odb``
+   ``floorplan``      ``2_floorplan.odb``: pins, SRAMs, scan flops, taps, fixed cells, grid
+   ``global-place``   ``3_3_place_gp.odb``: placed and with the scan chains stitched
+   ``place``          ``3_place.odb``: repaired and legal
+   ``ci-flow``        global placement, then ``place-checks``
+   ``place-checks``   ``flow/scripts/place_checks.tcl`` and ``scripts/check_floorplan.tcl``
+   ``place-report``   ``build/prc/reports/place_report.log``: worst paths by clock group
+   ``early``          ``signoff run --early`` on the placed database
+   ================== ==================================================================
