@@ -61,7 +61,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=packets",
+      "+test=banks",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=div_sync",
+      "+test=status",
+      "+test=segments"
     ]
   },
   "spec": "doc/specification.rst",
