@@ -156,11 +156,17 @@ module poly_engine (
         doppler_sum <= sum;
       end
     end
-    if (busy && (step == STEP_OMEGA)) begin
-      omega_all[32*beam +: 32] <= sum;
-    end
-    if (busy && (step == STEP_TAU)) begin
-      tau_all[24*beam +: 24] <= tau_value;
+  end
+
+  // Result registers, one enable per beam
+  for (genvar index = 0; index < 8; index++) begin : results
+    always_ff @(posedge q_clk) begin
+      if (busy && (step == STEP_OMEGA) && (beam == 3'(index))) begin
+        omega_all[32*index +: 32] <= sum;
+      end
+      if (busy && (step == STEP_TAU) && (beam == 3'(index))) begin
+        tau_all[24*index +: 24] <= tau_value;
+      end
     end
   end
 
