@@ -179,7 +179,8 @@ A sample beat that is not the next pair in this order, or that has
 error. The partial vector is dropped, the vector error counter is incremented
 once, and the slice waits for a pair-0 beat. If the offending beat is a valid
 pair-0 beat, it starts the next vector. After a reset that clears the lane
-FIFOs, the slice also waits for a pair-0 beat.
+FIFOs, the slice also waits for a pair-0 beat. While it waits, other sample
+beats are dropped without being counted.
 
 5.3 Taking vectors and back-pressure
 ------------------------------------

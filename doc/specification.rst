@@ -337,7 +337,7 @@ a wrapper. They are listed below with the power that the IR analysis counts.
    ============== ===== ==================== ============== ============ ======================================= ========
    Coefficients   2     ``fakeram_256x64``   16.72 x 42.0   ``clk_q``    configuration writes, two reads per     0.3 mW
                                                                          beam per evaluation in each
-   Lane history   8     ``fakeram7_256x32``  8.36 x 42.0    ``clk_half`` one write and four reads per vector     1.5 mW
+   Lane history   8     ``fakeram7_256x32``  8.36 x 42.0    ``clk_half`` one write and six reads per vector      1.5 mW
    Weight banks   8     ``fakeram7_256x32``  8.36 x 42.0    ``clk_core`` active bank read every cycle, shadow    1.5 mW
                                                                          bank written by configuration
    ============== ===== ==================== ============== ============ ======================================= ========
