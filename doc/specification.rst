@@ -519,7 +519,7 @@ below. None of them is written yet.
 .. table:: Project scripts
 
    ================================ ==================================================================
-   Script (planned)                 Measures
+   Script                           Measures
    ================================ ==================================================================
    ``scripts/clock_targets.tcl``    skew, insertion delay and cross-ratio arrival difference, after
                                     clock tree synthesis and on the routed layout
@@ -528,8 +528,8 @@ below. None of them is written yet.
    ``scripts/check_floorplan.tcl``  outline and utilization, keep-outs, pin sides and order, macro
                                     orientation, scan chains and routing layers of the placed design
    ``scripts/slvt_share.tcl``       share of SLVT cells, at most 35%
-   ``scripts/scan_shift.sh``        shift simulation of a pattern through all 16 chains
-   ``scripts/reset_xstate.sh``      four-state simulation (Icarus) in which no control output is
+   ``tests/scan_shift/run.sh``      shift simulation of a pattern through all 16 chains
+   ``tests/reset_x/run.sh``         four-state simulation (Icarus) in which no control output is
                                     unknown after reset
    ================================ ==================================================================
 
