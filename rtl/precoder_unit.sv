@@ -202,7 +202,7 @@ module precoder_unit #(
   // Partial products
   // ----------------------------------------------------------------------------
 
-  localparam int ROW = 29;
+  localparam int ROW = 32;
 
   // Digit j of a weight is bits 2j+1:2j, unsigned except the top one
   function automatic logic [ROW-1:0] partial(
@@ -240,7 +240,8 @@ module precoder_unit #(
   endfunction
 
   // Rows of the I sum: zi * wi and -zq * wq. Rows of the Q sum: zi * wq and
-  // zq * wi. Every row is taken mod 2^29, which holds either sum exactly.
+  // zq * wi. Every row is sign-extended to 32 bits, so the rows add up to the
+  // exact sum mod 2^32 and the feed sum can stay in carry-save form.
   logic [ROW-1:0] rows [2][14];
 
   for (genvar j = 0; j < 7; j++) begin : digits
@@ -294,21 +295,21 @@ module precoder_unit #(
   // Complex sums
   // ----------------------------------------------------------------------------
 
-  // Two more carry-save levels ahead of one plain adder. Left as a four-input
-  // sum, synthesis built it as a ripple chain of about 1,000 ps.
+  // Rows are folded to two and accumulated in carry-save form. Only the
+  // finished feed sum goes through a carry-propagate adder, split over two
+  // cycles, because full-width adders at the core rate mapped to chains of
+  // about 1,000 ps.
   logic [ROW-1:0] folded [2][4];
+  logic [ROW-1:0] pair [2][2];
 
   for (genvar c = 0; c < 2; c++) begin : folds
     assign {folded[c][1], folded[c][0]} = carry_save(reduced[c][0], reduced[c][1], reduced[c][2]);
     assign {folded[c][3], folded[c][2]} = carry_save(folded[c][0], folded[c][1], reduced[c][3]);
-  end
 
-  logic signed [ROW-1:0] sum_i;
-  logic signed [ROW-1:0] sum_q;
-
-  always_ff @(posedge core_clk) begin
-    sum_i <= folded[0][2] + folded[0][3];
-    sum_q <= folded[1][2] + folded[1][3];
+    always_ff @(posedge core_clk) begin
+      pair[c][0] <= folded[c][2];
+      pair[c][1] <= folded[c][3];
+    end
   end
 
   // ----------------------------------------------------------------------------
@@ -321,61 +322,102 @@ module precoder_unit #(
   logic                 feed_first;
   logic                 feed_end;
   logic                 vector_end;
-  logic signed [31:0]   acc_i;
-  logic signed [31:0]   acc_q;
+  logic [ROW-1:0]       acc [2][2];
+  logic [ROW-1:0]       merged [2][4];
 
   assign accumulate = valid_pipe[4];
   assign feed_first = (accumulate_step[2:0] == 3'd0);
   assign feed_end   = accumulate && (accumulate_step[2:0] == 3'd7);
   assign vector_end = accumulate && (&accumulate_step);
 
+  // A new feed starts from the rounding offset in place of the old sum
+  for (genvar c = 0; c < 2; c++) begin : merges
+    logic [ROW-1:0] base [2];
+
+    assign base[0] = feed_first ? ROUNDING : acc[c][0];
+    assign base[1] = feed_first ? '0 : acc[c][1];
+
+    assign {merged[c][1], merged[c][0]} = carry_save(base[0], base[1], pair[c][0]);
+    assign {merged[c][3], merged[c][2]} = carry_save(merged[c][0], merged[c][1], pair[c][1]);
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       valid_pipe      <= '0;
       accumulate_step <= '0;
-      acc_i           <= '0;
-      acc_q           <= '0;
     end else begin
       valid_pipe <= {valid_pipe[3:0], active};
       if (accumulate) begin
         accumulate_step <= accumulate_step + 1'b1;
-        acc_i           <= (feed_first ? ROUNDING : acc_i) + sum_i;
-        acc_q           <= (feed_first ? ROUNDING : acc_q) + sum_q;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accumulate) begin
+      for (int c = 0; c < 2; c++) begin
+        acc[c][0] <= merged[c][2];
+        acc[c][1] <= merged[c][3];
       end
     end
   end
 
   // ----------------------------------------------------------------------------
-  // Saturation and results
+  // Feed sum, saturation and results
   // ----------------------------------------------------------------------------
 
+  logic [2:0]  feed_pipe;
+  logic [2:0]  vector_pipe;
   logic        feed_ready;
   logic        vector_ready;
-  logic [15:0] out_i;
-  logic [15:0] out_q;
+
+  assign feed_ready   = feed_pipe[2];
+  assign vector_ready = vector_pipe[2];
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      feed_ready   <= 1'b0;
-      vector_ready <= 1'b0;
+      feed_pipe   <= '0;
+      vector_pipe <= '0;
     end else begin
-      feed_ready   <= feed_end;
-      vector_ready <= vector_end;
+      feed_pipe   <= {feed_pipe[1:0], feed_end};
+      vector_pipe <= {vector_pipe[1:0], vector_end};
     end
   end
 
-  // acc >>> 13 fits in 16 bits when bits 31 to 28 agree
+  // Low halves first, then the high halves with the registered carry
+  logic [16:0]        low_sum [2];
+  logic [15:0]        high_a [2];
+  logic [15:0]        high_b [2];
+  logic signed [31:0] total [2];
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (feed_pipe[0]) begin
+        low_sum[c] <= {1'b0, acc[c][0][15:0]} + {1'b0, acc[c][1][15:0]};
+        high_a[c]  <= acc[c][0][31:16];
+        high_b[c]  <= acc[c][1][31:16];
+      end
+      if (feed_pipe[1]) begin
+        total[c] <= {high_a[c] + high_b[c] + {15'd0, low_sum[c][16]}, low_sum[c][15:0]};
+      end
+    end
+  end
+
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+
+  // total >>> 13 fits in 16 bits when bits 31 to 28 agree
   always_comb begin
-    if (acc_i[31:28] == {4{acc_i[31]}}) begin
-      out_i = acc_i[28:13];
+    if (total[0][31:28] == {4{total[0][31]}}) begin
+      out_i = total[0][28:13];
     end else begin
-      out_i = {acc_i[31], {15{!acc_i[31]}}};
+      out_i = {total[0][31], {15{!total[0][31]}}};
     end
 
-    if (acc_q[31:28] == {4{acc_q[31]}}) begin
-      out_q = acc_q[28:13];
+    if (total[1][31:28] == {4{total[1][31]}}) begin
+      out_q = total[1][28:13];
     end else begin
-      out_q = {acc_q[31], {15{!acc_q[31]}}};
+      out_q = {total[1][31], {15{!total[1][31]}}};
     end
   end
 
