@@ -70,7 +70,9 @@
       "+test=reset_sweep",
       "+test=div_sync",
       "+test=status",
-      "+test=segments"
+      "+test=segments",
+      "+test=sets",
+      "+test=commands"
     ]
   },
   "spec": "doc/specification.rst",

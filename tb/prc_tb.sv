@@ -262,6 +262,7 @@ module prc_bench #(
   bit    random_sample_last;
   int    vectors_to_send;
   int    generated;
+  real   tone_amplitude;
   real   tone_step [8];
   real   tone_phase [8];
   int    ingress_taken_count;
@@ -299,6 +300,7 @@ module prc_bench #(
   int            output_edges [$];
   status_request requests [$];
   int            status_packets;
+  int            saturated [8][4];
 
   // Resets
   reset_window windows [$];
@@ -607,8 +609,8 @@ module prc_bench #(
     real   angle;
     for (int beam = 0; beam < 8; beam++) begin
       angle     = tone_phase[beam] + tone_step[beam] * real'(generated);
-      xi[beam]  = $rtoi(9000.0 * $cos(angle)) + $signed($urandom_range(600, 0)) - 300;
-      xq[beam]  = $rtoi(9000.0 * $sin(angle)) + $signed($urandom_range(600, 0)) - 300;
+      xi[beam]  = $rtoi(tone_amplitude * $cos(angle)) + $signed($urandom_range(600, 0)) - 300;
+      xq[beam]  = $rtoi(tone_amplitude * $sin(angle)) + $signed($urandom_range(600, 0)) - 300;
     end
     generated++;
     for (int pair = 0; pair < 4; pair++) begin
@@ -852,6 +854,12 @@ module prc_bench #(
       observed_q[feed] = out_beats_q[feed];
     end
     output_edges.push_back(first_edge);
+    foreach (observed_i[feed]) begin
+      saturated[feed][0] += int'(observed_i[feed] == 32767);
+      saturated[feed][1] += int'(observed_i[feed] == -32768);
+      saturated[feed][2] += int'(observed_q[feed] == 32767);
+      saturated[feed][3] += int'(observed_q[feed] == -32768);
+    end
     match_vector(first_edge, observed_i, observed_q);
     if (matched_vectors >= measure_from) begin
       if (measure_count == 0) begin
@@ -1292,10 +1300,66 @@ module prc_bench #(
   endfunction
 
   // One precoding set into the shadow bank, in two packets
-  function automatic void send_set(int set, int scale = 4000);
+  function automatic void send_set_words(int set, words_t words);
     for (int half = 0; half < 2; half++) begin
-      send(weight_payload(set * 64 + half * 32, random_words(32, scale)));
+      send(weight_payload(set * 64 + half * 32, words[32 * half : 32 * half + 31]));
     end
+  endfunction
+
+  function automatic void send_set(int set, int scale = 4000);
+    send_set_words(set, random_words(64, scale));
+  endfunction
+
+  // Near full-scale weights that add the beams of a common tone in phase,
+  // turned by a quarter of pi from one feed to the next
+  function automatic words_t steering_words(real offset);
+    words_t    words;
+    bit [31:0] word;
+    real       angle;
+    for (int feed = 0; feed < 8; feed++) begin
+      for (int beam = 0; beam < 8; beam++) begin
+        angle       = offset + 0.7853982 * feed - 0.1 * beam;
+        word        = $urandom;
+        word[13:0]  = 14'($rtoi(8000.0 * $cos(angle)));
+        word[29:16] = 14'($rtoi(8000.0 * $sin(angle)));
+        words.push_back(word);
+      end
+    end
+    return words;
+  endfunction
+
+  function automatic bytes_t coefficient_payload(int table_index, int address, bit [63:0] words [$]);
+    bytes_t payload;
+    payload.push_back(OPCODE_COEFFICIENTS);
+    payload.push_back(byte'(table_index));
+    payload.push_back(byte'(address));
+    payload.push_back(byte'(words.size()));
+    foreach (words[index]) begin
+      for (int octet = 0; octet < 8; octet++) begin
+        payload.push_back(words[index][8 * octet +: 8]);
+      end
+    end
+    return payload;
+  endfunction
+
+  // A one-word weight write followed by a command cut off at the payload end.
+  // The word is drawn until the CRC high byte, which is what a parser reading
+  // past the end would take as the next operand, equals target.
+  function automatic bytes_t cut_payload(int address, bytes_t cut, byte unsigned target);
+    bytes_t payload;
+    bytes_t packet;
+    words_t words;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      words.delete();
+      words.push_back(random_weight(4000));
+      payload = append(weight_payload(address, words), cut);
+      packet  = make_packet(ADDRESS, HOST, payload);
+      if (packet[payload.size() + 4] == target) begin
+        return payload;
+      end
+    end
+    fail($sformatf("no weight word gives CRC high byte %h", target));
+    return payload;
   endfunction
 
   function automatic bytes_t bank_payload(bit swap, int set);
@@ -1922,17 +1986,31 @@ module prc_bench #(
     finish_run(300 * length_scale / 4);
   endtask
 
+  // Swap with status, a one-word write into set 0 of the new shadow bank and
+  // a second swap, each in its own packet right behind the last
+  task automatic swap_write_swap(int address);
+    send(append(bank_payload(1'b1, 0), status_payload()));
+    send(weight_payload(address, random_words(1, 4000)));
+    send(bank_payload(1'b1, 0));
+  endtask
+
   // Bank swaps with writes and swaps right behind them
   task automatic test_banks();
     bytes_t payload;
+    int     start;
     start_run();
     initial_weights();
     send_set(1);
     send_set(2);
     send_set(3);
     wait_config_sent();
+
+    // Swap, write and swap with no vector flowing; bank 1 set 0 keeps the word
+    swap_write_swap(5);
+    wait_config_sent();
+    wait_status(1);
     full_rate();
-    vectors_to_send = 360 * length_scale / 4;
+    vectors_to_send = 460 * length_scale / 4;
     frames(24);
 
     // Bank 1 set 3 holds known values before the race below
@@ -1963,8 +2041,23 @@ module prc_bench #(
     frames(16);
     send(bank_payload(1'b1, 1));
     frames(16);
+
+    // The same with vectors flowing, started at six points of a frame. Each
+    // write must land in bank 1 set 0 while bank 0 runs between the swaps.
+    send(bank_payload(1'b0, 0));
+    wait_config_sent();
+    frames(8);
+    for (int index = 0; index < 6; index++) begin
+      start = status_packets;
+      wait_frame_start();
+      cycles(index * FRAME / 6);
+      swap_write_swap(33 + 5 * index);
+      wait_config_sent();
+      wait_status(start + 1);
+      frames(4);
+    end
     request_status();
-    finish_run(300 * length_scale / 4);
+    finish_run(400 * length_scale / 4);
   endtask
 
   // Egress held low for long stretches and at random
@@ -2255,6 +2348,146 @@ module prc_bench #(
     finish_run(count - 8);
   endtask
 
+  // Sets 8 to 15 in both banks, with a loud common tone that drives every
+  // feed into saturation on I and Q
+  task automatic test_sets();
+    start_run();
+    initial_weights();
+    tone_amplitude = 32000.0;
+    for (int beam = 0; beam < 8; beam++) begin
+      tone_step[beam]  = 0.045;
+      tone_phase[beam] = 0.1 * beam;
+    end
+
+    // Bank 0 holds sets 8 and 12, bank 1 then sets 9, 13 and 15
+    send_set_words(8, steering_words(0.3));
+    send_set(12, 8191);
+    wait_config_sent();
+    full_rate();
+    vectors_to_send = 720 * length_scale / 4;
+    send(bank_payload(1'b1, 8));
+    send_set_words(9, steering_words(1.1));
+    send_set_words(13, steering_words(2.0));
+    send_set(15, 8191);
+    frames(150);
+    send(bank_payload(1'b1, 9));
+    frames(150);
+    send(bank_payload(1'b0, 15));
+    frames(40);
+
+    // Back to bank 0 for set 12, then set 14 written there while bank 1 runs set 13
+    send(bank_payload(1'b1, 12));
+    frames(40);
+    send(bank_payload(1'b1, 13));
+    send_set_words(14, steering_words(2.9));
+    frames(150);
+    send(bank_payload(1'b1, 14));
+    frames(150);
+    request_status();
+    drain();
+    for (int feed = 0; feed < 8; feed++) begin
+      $display("BENCH INFO [%s] feed %0d saturated %0d, %0d, %0d, %0d times (I high, I low, Q high, Q low)",
+               test_name, feed, saturated[feed][0], saturated[feed][1], saturated[feed][2], saturated[feed][3]);
+      if (saturated[feed][0] < 4 || saturated[feed][1] < 4 || saturated[feed][2] < 4
+          || saturated[feed][3] < 4) begin
+        fail($sformatf("feed %0d saturated %0d, %0d, %0d, %0d times (I high, I low, Q high, Q low), expected 4 each",
+                       feed, saturated[feed][0], saturated[feed][1], saturated[feed][2],
+                       saturated[feed][3]));
+      end
+    end
+    finish_run(700 * length_scale / 4);
+  endtask
+
+  // Malformed commands and packets, seen through weights, coefficients and status
+  task automatic test_commands();
+    bytes_t      raw;
+    bytes_t      empty;
+    bytes_t      packet;
+    bit [63:0]   coefficient_words [$];
+    start_run();
+    initial_weights();
+    send_coefficients(7);
+    for (int index = 0; index < 2; index++) begin
+      coefficient_words.push_back({$urandom, $urandom});
+    end
+
+    // Each command runs past the payload. The filler word ahead of it lands in
+    // bank 0 set 0, and a parser that read on would take the CRC high byte as
+    // a swap, segment 7, a count of 1 or a coefficient address in segment 7.
+    raw = '{OPCODE_BANK};
+    send(cut_payload(8, raw, 8'h80));
+    raw = '{OPCODE_SEGMENT};
+    send(cut_payload(9, raw, 8'h07));
+    raw = '{OPCODE_WEIGHTS};
+    send(cut_payload(10, raw, 8'h20));
+    raw = '{OPCODE_WEIGHTS, 8'h20, 8'h00};
+    send(cut_payload(11, raw, 8'h01));
+    raw = '{OPCODE_WEIGHTS, 8'h28, 8'h00, 8'h02, 8'h11, 8'h22, 8'h33, 8'h04};
+    send(cut_payload(12, raw, 8'h05));
+    raw = '{OPCODE_WEIGHTS, 8'h04, 8'h00, 8'h01, 8'h11, 8'h22, 8'h33};
+    send(cut_payload(13, raw, 8'h05));
+    raw = '{OPCODE_COEFFICIENTS};
+    send(cut_payload(14, raw, 8'h01));
+    raw = '{OPCODE_COEFFICIENTS, 8'h01};
+    send(cut_payload(15, raw, 8'h4E));
+    raw = '{OPCODE_COEFFICIENTS, 8'h00, 8'h2E};
+    send(cut_payload(16, raw, 8'h01));
+    raw = '{OPCODE_COEFFICIENTS, 8'h01, 8'h0E, 8'h01, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07};
+    send(cut_payload(17, raw, 8'h08));
+    raw = coefficient_payload(0, 8'h6E, coefficient_words);
+    raw = raw[0 : raw.size() - 9];
+    send(cut_payload(18, raw, 8'h00));
+    void'(coefficient_words.pop_back());
+    raw = coefficient_payload(1, 8'h2E, coefficient_words);
+    void'(raw.pop_back());
+    send(cut_payload(44, raw, 8'h00));
+
+    // An error stops execution, so the write behind it must not land
+    raw = '{OPCODE_BANK, 8'h90};
+    send(append(raw, weight_payload(50, random_words(1, 4000))));
+    raw = '{OPCODE_COEFFICIENTS, 8'h02, 8'h8E, 8'h01, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08};
+    send(append(raw, coefficient_payload(0, 8'h8E, coefficient_words)));
+
+    // A command that ends exactly at the payload end takes effect, and an
+    // empty payload is no error
+    send(coefficient_payload(0, 8'hAE, coefficient_words));
+    send(empty);
+
+    // Start flag errors with good CRC and length
+    packet = make_packet(ADDRESS, HOST, append(bank_payload(1'b1, 0), status_payload()));
+    packet[0] = 8'h7D;
+    queue_packet(packet);
+    packet = make_packet(ADDRESS, HOST, weight_payload(60, random_words(1, 4000)));
+    packet[0] = 8'h00;
+    queue_packet(packet);
+    packet = make_packet(BROADCAST, HOST, segment_payload(7));
+    packet[0] = STOP_FLAG;
+    queue_packet(packet);
+
+    // 130 one-beat packets with a bad CRC take the counter past 127
+    for (int index = 0; index < 130; index++) begin
+      packet = make_packet(ADDRESS, HOST, empty);
+      packet[4 + index % 2] = packet[4 + index % 2] ^ (8'h01 << (index % 8));
+      queue_packet(packet);
+    end
+    request_status();
+    wait_config_sent();
+    wait_status(1);
+
+    // Segment 7 applies t = 0 at vector 256 and t = 1 at vector 512. Bank 0
+    // set 0 turns active at about vector 200.
+    send(segment_payload(7));
+    request_status();
+    wait_config_sent();
+    full_rate();
+    vectors_to_send = 640 * length_scale / 4;
+    wait_vectors_out(200 * length_scale / 4);
+    send(append(bank_payload(1'b1, 0), status_payload()));
+    wait_vectors_out(560 * length_scale / 4);
+    request_status();
+    finish_run(630 * length_scale / 4);
+  endtask
+
   // ============================================================================
   // Run
   // ============================================================================
@@ -2323,6 +2556,7 @@ module prc_bench #(
     first.declined_change = -1;
     first.pipeline_drops      = 0;
     hypotheses.push_back(first);
+    tone_amplitude = 9000.0;
     for (int beam = 0; beam < 8; beam++) begin
       tone_step[beam]  = 0.031 + 0.017 * beam;
       tone_phase[beam] = 0.7 * beam;
@@ -2346,6 +2580,8 @@ module prc_bench #(
       "div_sync":     test_div_sync();
       "status":       test_status();
       "segments":     test_segments();
+      "sets":         test_sets();
+      "commands":     test_commands();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
