@@ -6,10 +6,14 @@ include = ["signoff/prc.limits.toml", "signoff/prc_power.toml"]
 design  = "design.json"
 patience = 6
 
+# The flow's results; -D layout=... points a run at a saved copy
+[vars]
+layout = "build/prc/results"
+
 [files]
-synth = "build/prc/results/1_2_yosys.v"
-odb   = "build/prc/results/6_final.odb"
-gds   = "build/prc/results/6_final.gds"
+synth = "$layout/1_2_yosys.v"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
