@@ -55,3 +55,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the 16 chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Each domain reset is asserted asynchronously by the chip and released
+# through its own two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_half_n", "rst_q_n"]
+modes  = ["func"]
+reason = "asynchronous domain resets from the chip, each into its own two-stage synchronizer"
