@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan global-place place ci-flow place-checks place-report early clean-flow
+.PHONY: synth floorplan global-place place cts global-route route final gds layout \
+	clock-targets cross-ratio layout-picture ci-flow place-checks place-report early clean-flow
 
 # ------------------------------------------------------------------------------
 # Layout flow
@@ -40,6 +41,64 @@ global-place:
 
 place:
 	$(ORFS) place
+
+# Hold is repaired after the tree in a session of the fast corner alone,
+# and the result replaces the tree stage's database
+cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_2_hold.odb
+
+$(RESULTS)/4_2_hold.odb: $(RESULTS)/4_1_cts.odb flow/scripts/hold_repair.tcl
+	INPUT_ODB=$< OUTPUT_ODB=$@ \
+	FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
+	SDC_FILE=$(CURDIR)/constraints/prc_func.sdc \
+	HOLD_SLACK_MARGIN=$(call orfs_value,HOLD_SLACK_MARGIN) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PROJECT_ROOT=$(CURDIR) \
+	LAYOUT_FLOW=1 \
+	$(OPENROAD) -exit -no_init -threads 8 -log $(BUILD)/logs/4_2_hold.log \
+		$(CURDIR)/flow/scripts/hold_repair.tcl
+	cp $@ $(RESULTS)/4_cts.odb
+
+global-route: cts
+	$(ORFS) grt
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) $(BUILD)/logs/6_report.log
+
+gds: final
+	$(ORFS) gds
+
+layout: cts
+	$(ORFS) finish
+
+# ------------------------------------------------------------------------------
+# Clock targets and layout picture
+# ------------------------------------------------------------------------------
+
+# The clock scripts take the database of the last stage that exists, with
+# extracted parasitics once the final report has written them
+CLOCK_ODB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/6_final.odb))
+CLOCK_ENV = ODB=$(CLOCK_ODB) PROJECT_ROOT=$(CURDIR) \
+	SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
+	RC_FILE=$(CURDIR)/flow/scripts/layer_rc.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(if $(filter %6_final.odb,$(CLOCK_ODB)),SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef)
+
+clock-targets:
+	$(CLOCK_ENV) $(OPENROAD) -exit -no_init -threads 4 scripts/clock_targets.tcl
+
+cross-ratio:
+	$(CLOCK_ENV) $(OPENROAD) -exit -no_init -threads 4 scripts/cross_ratio.tcl
+
+layout-picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(RESULTS)/6_final.odb IMAGE=$(CURDIR)/runs/layout.png \
+	$(OPENROAD) -exit -no_init -threads 4 flow/scripts/layout_picture.tcl
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -35,8 +35,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 # scan_mode selects scan_clk at the clock root
 set_case_analysis 1 [get_ports scan_mode]
 
-# scan_en selects the scan inputs of every register and opens the branch gates
-set_case_analysis 1 [get_ports scan_en]
+# scan_en selects the scan input of every register. It is held at 1 on the
+# registers' SE pins and not on the port, because the timer passes no clock
+# edge through a branch gate whose test enable is a constant. The gates then
+# pass scan_clk with their true delay, as they do in shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # ------------------------------------------------------------------------------
 # Boundary
@@ -51,7 +54,7 @@ set tester_clock [at_mean_arrival scan_clk]
 
 # The tester drives every input 1 ns after its clock edge and samples every
 # output 4 ns before the next one
-set tester_inputs [get_ports {scan_in[*] div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set tester_inputs [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
 
 set_input_delay  {*}$tester_clock -max 4000 $tester_inputs
 set_input_delay  {*}$tester_clock -min 1000 $tester_inputs

@@ -49,7 +49,7 @@ could show, as listed below.
                 ``rst_core_n`` during a weight packet drops           ranks have no reset. Minimum reset lengths
                 its writes while the packet counts as good.           count the registered copies.
                 ``rst_half_n`` clears the return-link ranks.
-   DR-6  first  ``div_sync`` loaded only the 2-bit phase. In high     ``div_sync`` loads the whole chain, which  ``scripts/reset_xstate.sh``,
+   DR-6  first  ``div_sync`` loaded only the 2-bit phase. In high     ``div_sync`` loads the whole chain, which  ``tests/reset_x/run.sh``,
                 a four-state run the frame decodes stayed             no reset touches. A phase change skips     ``test=resync`` (planned)
                 unknown, and a misaligned pulse gave a frame          early divided pulses and takes no vector
                 of 31 ``clk_core`` cycles in which a lane             in the first frame of the new phase, which

@@ -8,7 +8,7 @@ export PLATFORM        = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
-export PROJECT_ROOT
+export PROJECT_ROOT FLOW_SCRIPTS
 
 # ------------------------------------------------------------------------------
 # Sources and constraints
@@ -82,9 +82,48 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Hold is repaired with this margin at the fast corner alone, after the
+# tree (hold_repair.tcl). It covers the gap between the flow's parasitics
+# and extraction.
+export HOLD_SLACK_MARGIN = 15
+
+# report_checks -from an input never ends once port delays refer to a
+# register behind the branch gates, whose test enable is a free input
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The constraints are read again after the tree, when SDC_FILE is unset
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# Clock nets get no non-default rule, because repair after the tree can stop
+# with ODB-0445 on one
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L
+
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/stage_summary.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/stage_summary.tcl

@@ -11,12 +11,15 @@ PRC layout runs
 
 Each run that decided something has a record in this folder. The table below
 lists them in order. Timing is the flow's own, at the slow corner (SS, 0.63 V,
-100 C) with the 5% derates and the specification's uncertainties, on
-placement parasitics and ideal clocks, so hold is only indicative until the
-tree is built. Overflow is the global placer's estimated routing overflow.
-Area is the standard-cell area with taps. The 18 SRAMs add 7,022 um2 to
-every run. The last row repeats run 04 from a clean checkout with the RTL of
-that time (105,255 cells). It took 10 min 40 s, and both checks passed.
+100 C) with the 5% derates and the specification's uncertainties. Up to
+placement the clocks are ideal and hold is only indicative. From the tree on
+the clocks are propagated, and hold is taken at the fast corner in a session
+of its own (run 06). Overflow is the global placer's estimated routing
+overflow up to placement and the global router's after it. Area is the
+standard-cell area with taps, without fill. The 18 SRAMs add 7,022 um2 to
+every run. The row after run 04 repeats it from a clean checkout with the
+RTL of that time (105,255 cells). It took 10 min 40 s, and both checks
+passed.
 
 .. table:: Runs
 
@@ -28,6 +31,10 @@ that time (105,255 cells). It took 10 min 40 s, and both checks passed.
    ``03_clock_root_marks``     global place  n/a      n/a      n/a       n/a         n/a 16,179
    ``04_global_place``         global place  -262.0   -8,940.8 11.9      0.23% tiles n/a 15,461
    clean checkout, ``ci-flow`` global place  -212.7   -6,476.3 11.9      0.21% tiles n/a 15,508
+   ``05_bus_rows``             detail place  -33.4    -83.0    11.8      0.13% tiles n/a 14,354
+   ``06_clock_tree``           global route  2.2      0.0      8.0       0           n/a 15,425
+   ``07_shift_clocks``         constraints   n/a      n/a      n/a       n/a         n/a n/a
+   ``08_first_route``          GDS           21.3     0.0      5.0       0           0   15,425
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands
@@ -45,6 +52,15 @@ under ``build/prc/results``. A stage reruns only when its inputs have changed.
    ``floorplan``      ``2_floorplan.odb``: pins, SRAMs, scan flops, taps, fixed cells, grid
    ``global-place``   ``3_3_place_gp.odb``: placed and with the scan chains stitched
    ``place``          ``3_place.odb``: repaired and legal
+   ``cts``            ``4_cts.odb``: trees, setup repair, then hold repair at the fast corner
+   ``global-route``   ``5_1_grt.odb``: global routes and setup repair
+   ``route``          ``5_route.odb``: detailed routes and filler cells
+   ``final``          ``6_final.odb``, ``.v``, ``.def`` and ``.spef``, and the final report
+   ``gds``            ``6_final.gds``
+   ``layout``         the whole chain from synthesis to GDS
+   ``clock-targets``  ``scripts/clock_targets.tcl`` on the newest database
+   ``cross-ratio``    ``scripts/cross_ratio.tcl`` on the newest database
+   ``layout-picture`` ``runs/layout.png`` from ``6_final.odb``
    ``ci-flow``        global placement, then ``place-checks``
    ``place-checks``   ``flow/scripts/place_checks.tcl`` and ``scripts/check_floorplan.tcl``
    ``place-report``   ``build/prc/reports/place_report.log``: worst paths by clock group

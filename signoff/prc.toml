@@ -41,7 +41,7 @@ input_ns = [0.100, 1.600]
 
 # Shift mode: tester budgets against the 10 ns scan clock
 [[timing.port]]
-name      = ["scan_in*", "scan_out*", "s_axis_*", "slice_address*", "m_axis_*", "rl_in_*", "rl_out_*", "div_sync"]
+name      = ["scan_in*", "scan_out*", "scan_en", "s_axis_*", "slice_address*", "m_axis_*", "rl_in_*", "rl_out_*", "div_sync"]
 modes     = ["shift"]
 input_ns  = [1.000, 4.000]
 output_ns = [0.000, 4.000]

@@ -6,9 +6,22 @@ set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
+# The macros cut each row into segments. Only the segment of each row that
+# holds the die's vertical centreline is used, so that every row below is
+# one y and the bus column and the clock root lie inside it.
+set die        [$block getDieArea]
+set centre_dbu [expr {([$die xMin] + [$die xMax]) / 2}]
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $centre_dbu && [$box xMax] >= $centre_dbu} {
+    lappend rows $row
+  }
+}
 set rows [lsort -command {apply {{a b} {
   expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}
-}}} [$block getRows]]
+}}} $rows]
 
 # Occupied site spans of each row, in database units
 set ::taken {}
@@ -87,7 +100,6 @@ place_rank {u_return_link/rl_out_*} rl_out_data rl_out_valid $bottom_band
 
 # The mux and the three branch cells sit side by side at the die centre,
 # where the three trees start
-set die      [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $::dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 

@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. 06_precoder_adders.rst   Precoder adders at the core rate
+.. 08_precoder_adders.rst   Precoder adders at the core rate
 .. ==============================================================================
 
 ==========================================
-Run 06: precoder adders at the core rate
+Run 08: precoder adders at the core rate
 ==========================================
 
 1 Cause

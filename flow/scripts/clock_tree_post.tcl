@@ -1,0 +1,186 @@
+# ==============================================================================
+# clock_tree_post.tcl   SRAM clocks, branch balance and repair
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set branches {
+  clk_core u_clock_reset/u_core_branch/u_cell
+  clk_half u_clock_reset/u_half_gate/u_cell
+  clk_q    u_clock_reset/u_q_gate/u_cell
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Nets of a tree that drive register clock pins, found through its
+# buffers and inverters
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set leaf 1
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc branch_net {cell} {
+  output_net [sta::sta_to_db_inst [get_cells $cell]]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer of its clock, so that it is clocked at
+# the depth of the registers around it. A long wire from a leaf net gave the
+# pin 100 ps of slew, and a BUFx4 left the SRAMs 35 ps after the latest flop.
+set root_of {}
+dict for {clock cell} $branches {
+  dict set root_of [[branch_net $cell] getName] $clock
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+foreach entry $::sram_clocks {
+  lassign $entry inst_name net_name
+  if {![dict exists $root_of $net_name]} {
+    error "$inst_name was clocked by $net_name, which is no branch net"
+  }
+  set clock [dict get $root_of $net_name]
+  set inst  [$block findInst $inst_name]
+  set pin   [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets [$block findNet $net_name]] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [centre [$driver getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+
+  set name   "[regsub -all {[^A-Za-z0-9]+} $inst_name _]clock"
+  set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Just outside the pin edge of the macro, in the channel
+  set box [$inst getBBox]
+  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * [$sram_buffer getWidth] : [$box xMax] + [$sram_buffer getWidth]}]
+  $buffer setLocation $side [expr {min(max($y, [$box yMin]), [$box yMax] - [$sram_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
+
+  utl::report [format "%s on %s, fed from %s, %.1f um away" $inst_name $clock [$feed getName] [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# Every branch gets its own tree, so the three insertion delays differ by the
+# depth that each fanout needs. The early branches are delayed at their root
+# by a chain of buffers, but only where a mean arrival at the slow corner is
+# more than 40 ps behind the latest. Below that the 80 ps limit on the
+# arrival difference holds with the skews seen, and no branch is delayed
+# towards its insertion limit for nothing.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc branch_means {} {
+  set means {}
+  foreach clock {clk_core clk_half clk_q} {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  return $means
+}
+
+set delay_cell   BUFx4_ASAP7_75t_L
+set balance_step 40.0
+
+set means [branch_means]
+utl::report "Mean arrival before balance (ps): $means"
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+
+dict for {clock cell} $branches {
+  set root [sta::sta_to_db_inst [get_cells $cell]]
+  lassign [centre [$root getBBox]] x y
+  set added 0
+  while {$latest - [dict get $means $clock] > $balance_step && $added < 12} {
+    incr added
+    insert_buffer -net [[branch_net $cell] getName] -buffer_cell $delay_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
+      -buffer_name ${clock}_balance_$added -net_name ${clock}_balance_$added
+    estimate_parasitics -placement
+    set means [branch_means]
+  }
+  utl::report "$clock: $added balance buffers"
+}
+utl::report "Mean arrival after balance (ps): $means"
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
+
+# ------------------------------------------------------------------------------
+# Setup repair on the built tree
+# ------------------------------------------------------------------------------
+
+# Hold is repaired afterwards in a session of the fast corner alone
+# (hold_repair.tcl). With both corners loaded, the divided clocks carry the
+# slow corner's latency up to their gates at the fast corner too, which made
+# 95 ps of hold misses that do not exist.
+
+# The constraints are read again, so that the port delays count from the
+# mean arrival of the built trees
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_SCRIPTS)/stage_summary.tcl

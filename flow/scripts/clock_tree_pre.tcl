@@ -1,0 +1,56 @@
+# ==============================================================================
+# clock_tree_pre.tcl   SRAM clock pins held off the tree builder
+# ==============================================================================
+
+# The tree builder gives macros a tree of their own, which clocks them ahead
+# of the registers that take their data. Their clock pins leave the nets
+# here and join the register trees in clock_tree_post.tcl.
+set ::sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  lappend ::sram_clocks [list [$inst getName] [$net getName]]
+  $clock_pin disconnect
+}
+utl::report "SRAM clock pins held off the tree: [llength $::sram_clocks]"
+
+# Trees are built for the three branch nets alone. Left to itself, the tree
+# builder also buffers the root net between the mux and the branch cells,
+# which stops on the dont_touch branch buffer (ODB-0370).
+set branch_nets {}
+foreach cell {u_clock_reset/u_core_branch/u_cell u_clock_reset/u_half_gate/u_cell u_clock_reset/u_q_gate/u_cell} {
+  foreach iterm [[sta::sta_to_db_inst [get_cells $cell]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend branch_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $branch_nets " "]]]
+utl::report "Clock nets for the tree builder: [join $branch_nets {, }]"
+
+# The clk_core pin on the south edge is about 80 um from the mux at the
+# centre. The port's driver gave that wire 150 ps of slew at the slow
+# corner, so a buffer at the pin drives it. It is kept from repair, and
+# joins the supplies before the mark, which global_connect respects.
+set block     [ord::get_db_block]
+set port_net  [[$block findBTerm clk_core] getNet]
+set pin_box   [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set dbu       [$block getDbUnitsPerMicron]
+insert_buffer -net [$port_net getName] -buffer_cell BUFx16f_ASAP7_75t_L \
+  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]] \
+  -buffer_name clk_core_port_buffer -net_name clk_core_trunk
+global_connect
+
+# insert_buffer numbers the name it is given and replaces the port's net,
+# so the buffer is found as the one load of the port's new net
+set port_net   [[$block findBTerm clk_core] getNet]
+set port_loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
+if {[llength $port_loads] != 1} {
+  error "the clk_core port net has [llength $port_loads] loads after buffering"
+}
+[lindex $port_loads 0] setDoNotTouch 1
+utl::report "clk_core port buffer: [[lindex $port_loads 0] getName]"
