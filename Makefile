@@ -140,3 +140,26 @@ early:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole chain from a clean checkout, the sign-off command and the
+# project's own checks. Every step runs, and the target fails if any failed.
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/prc
+
+signoff: layout
+	ODB=$(RESULTS)/6_final.odb NETLIST=$(BUILD)/final_scan.v \
+		$(OPENROAD) -exit -no_init -log $(BUILD)/logs/final_netlist.log flow/scripts/final_netlist.tcl
+	status=0; \
+	signoff run signoff/prc.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-targets || status=1; \
+	RECORD=runs/cross_ratio.rst $(MAKE) --no-print-directory cross-ratio || status=1; \
+	ODB=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/slvt_share.tcl || status=1; \
+	ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) -exit -no_init scripts/outline_pins.tcl || status=1; \
+	NETLIST=$(BUILD)/final_scan.v tests/scan_shift/run.sh || status=1; \
+	tests/reset_x/run.sh || status=1; \
+	exit $$status
+
+.PHONY: signoff
