@@ -17,24 +17,32 @@ The layout picture is written by the flow after routing.
 
 ## Targets
 
-The targets of the specification are listed below against the measured
-results. No run of the flow or of sign-off has been made yet.
+The table below compares the specification's targets with the routed layout
+of the first full pass (6_final.odb at commit of the run records 05 to 08).
+Sign-off figures come from `signoff run` on a saved copy of that layout, the
+clock figures from `scripts/clock_targets.tcl` with its extracted SPEF.
+SRAM timing and power rest on typical-only models, so the IR and power
+figures are estimates.
 
-| Target                                     | Limit                  | Measured          | Run  |
-|--------------------------------------------|------------------------|-------------------|------|
-| Throughput per beam, two units             | at least 35.1 Msps     | not measured yet  | none |
-| Setup and hold, `func` and `shift`, SS, FF | slack at least 0       | not measured yet  | none |
-| `clk_core` period                          | 888.9 ps               | not measured yet  | none |
-| Skew within each clock                     | at most 80 ps          | not measured yet  | none |
-| Insertion delay, `clk_core`                | at most 350 ps         | not measured yet  | none |
-| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | not measured yet  | none |
-| Cross-ratio arrival difference             | at most 80 ps          | not measured yet  | none |
-| Outline, width to height                   | 1.6:1                  | not measured yet  | none |
-| Starting utilization                       | 52%                    | not measured yet  | none |
-| SLVT cells                                 | at most 35%            | not measured yet  | none |
-| Static IR drop per rail                    | at most 2%             | not measured yet  | none |
-| Cells                                      | about 50,000 planned   | not measured yet  | none |
-| DRC and LVS                                | clean                  | not measured yet  | none |
+| Target                                     | Limit                  | Measured                                   | Run                     |
+|--------------------------------------------|------------------------|--------------------------------------------|-------------------------|
+| Throughput per beam, two units             | at least 35.1 Msps     | 35.156 Msps                                | sign-off bench          |
+| Setup, `func` and `shift`, SS/TT/FF        | slack at least 0       | +21.3 ps worst (func, SS)                  | sign-off slack          |
+| Hold, `func` and `shift`, SS/TT/FF         | slack at least 0       | +5.0 ps worst (FF)                         | sign-off slack          |
+| Skew within each clock, func               | at most 80 ps          | 52.0 / 77.7 / 58.1 ps (core/half/q, SS)    | clock_targets           |
+| Skew, shift                                | at most 80 ps          | 97.9 ps (SS), open                         | clock_targets           |
+| Insertion delay, `clk_core`                | at most 350 ps         | 377.4 ps (SS), open                        | clock_targets           |
+| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | 411.0 / 423.3 ps (SS), `clk_q` open        | clock_targets           |
+| Cross-ratio arrival difference             | at most 80 ps          | 51.6 ps worst                              | clock_targets           |
+| Cross-ratio paths                          | all timed, positive    | all six groups positive at SS and FF       | runs/cross_ratio.rst    |
+| Outline, width to height                   | 1.6:1                  | 1.6000                                     | outline_pins            |
+| Starting utilization                       | 52%                    | 52.19% at the floorplan                    | outline_pins            |
+| SLVT cells                                 | at most 35%            | 5.9% (placed, clean-checkout CI flow)      | check_floorplan         |
+| Static IR drop per rail                    | at most 2%             | 1.91% (estimate)                           | sign-off ir             |
+| Cells                                      | about 50,000 planned   | 105,174 synthesized, 112,274 placed        | sign-off size, placement|
+| DRC, LVS, routing                          | clean                  | pass                                       | sign-off drc, lvs       |
+| Line and branch coverage                   | at least 90%           | 98.5% / 97.5%                              | sign-off coverage       |
+| Mutants caught                             | 85% / 70%              | 96.7% / 90%                                | sign-off mutants        |
 
 ## Documents
 
@@ -61,31 +69,33 @@ The project needs the installed tools below.
 
 ## Tests
 
-The lock, design and bench checks run from the repository root with
+The test command, run from the repository root, is
 
 ```
-signoff run signoff/prc.toml --only lock,design,bench
+signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants
 ```
 
-and `make ci` runs the rest of CI: the flow through global placement, the
-early sign-off run and the floorplan check. `make signoff` rebuilds the block
-from a clean checkout to GDS and runs the whole sign-off with the project's
-own scripts. It takes hours and runs outside CI.
+`bash .ci/run` runs it with the unit tests, the four-state reset check, the
+one-unit build, the flow through global placement with its checks, the early
+sign-off and the scan shift of the placed netlist. `make signoff` rebuilds
+the block to GDS and runs the whole sign-off with the project's own scripts.
+It takes hours and runs outside CI.
 
 ## Status
 
-The design is not signed off yet. Only a `make signoff` run that ends in
-SIGNOFF PASS, with the project's own scripts passing, counts as signed off.
+The design is not signed off. Only a `make signoff` run that ends in SIGNOFF
+PASS, with the project's own scripts passing, counts as signed off. The first
+full pass was run stage by stage, not yet as one `make signoff` from a clean
+checkout, and sign-off was run by groups on a saved copy of its layout.
 
-Open at present:
+Open items, also listed in `signoff/pending`:
 
-* The top level, the clock root with its divider chain and the memory and
-  clock-cell wrappers are written. The other units, the reference model and
-  the testbench are not finished.
-* The constraints, the flow scripts, the project's own scripts and the
-  Makefile are not written, so no target above is measured.
-* The cell area, and with it the die size, comes from the first synthesis,
-  which has not run.
-* The macro power figures used for IR drop are estimates, and the SRAM
-  timing rests on a typical-only model, so every figure that depends on them
-  will be an estimate.
+* The 32 scan ports have no port buffer (sign-off `electrical`).
+* `runs/signoff.csv` is not recorded yet (sign-off `record`).
+* Insertion delay exceeds its target on `clk_core` (377.4 ps) and `clk_q`
+  (423.3 ps), and `scan_clk` skew in shift is 97.9 ps.
+* The cell count is about twice the plan's estimate, mostly in the eight
+  lanes and the packet buffer, which made the die 1.19 times wider and taller.
+* Two control mutants survive (parser payload-end compare, bank handshake
+  flag), and one mutant of the clock mux select cannot be seen in `func`.
+* RTL freeze is not declared.
