@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. 08_precoder_adders.rst   Precoder adders at the core rate
+.. 09_precoder_adders.rst   Precoder adders at the core rate
 .. ==============================================================================
 
 ==========================================
-Run 08: precoder adders at the core rate
+Run 09: precoder adders at the core rate
 ==========================================
 
 1 Cause

@@ -18,7 +18,7 @@ The layout picture is written by the flow after routing.
 ## Targets
 
 The table below compares the specification's targets with the routed layout
-of the first full pass (6_final.odb at commit of the run records 05 to 08).
+of the first full pass (6_final.odb at commit of the run records 05 to 09).
 Sign-off figures come from `signoff run` on a saved copy of that layout, the
 clock figures from `scripts/clock_targets.tcl` with its extracted SPEF.
 SRAM timing and power rest on typical-only models, so the IR and power
