@@ -100,8 +100,8 @@ For the next run the SRAM buffers are BUFx12f, a BUFx16f drives the wire
 from the clk_core pin, and a branch is only delayed where its mean arrival
 is more than 40 ps behind the latest. A tree built with these changes on
 the same placement, in a separate session without repair, gave the figures
-below. They are not yet measured on a routed layout, and clk_core is left
-with 1.4 ps of margin.
+below, with 1.4 ps of margin on clk_core. Run 10 measures them on the
+routed layout.
 
 .. table:: Clock targets at the slow corner, placement parasitics (ps)
 

@@ -75,7 +75,7 @@ clk_core and clk_q at the slow corner. Routing lowered every insertion by
 The fast corner passes every target (insertion 210.6, 236.1 and 239.6 ps).
 In shift, the one scan_clk spreads over all three trees, and its skew was
 97.9 ps at the slow corner and 56.9 ps at the fast corner. The causes and
-the fix of the insertion delay are in run 06 and go into the next run.
+the fix of the insertion delay are in run 06, and run 10 carries the fix.
 
 4 Unchecked
 ===========

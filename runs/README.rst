@@ -31,10 +31,12 @@ passed.
    ``03_clock_root_marks``     global place  n/a      n/a      n/a       n/a         n/a 16,179
    ``04_global_place``         global place  -262.0   -8,940.8 11.9      0.23% tiles n/a 15,461
    clean checkout, ``ci-flow`` global place  -212.7   -6,476.3 11.9      0.21% tiles n/a 15,508
-   ``05_bus_rows``             detail place  -33.4    -83.0    11.8      0.13% tiles n/a 14,354
+   ``05_bus_rows``             detail place  -176.8   -5,488.9 11.8      n/a         n/a n/a
    ``06_clock_tree``           global route  2.2      0.0      8.0       0           n/a 15,425
    ``07_shift_clocks``         constraints   n/a      n/a      n/a       n/a         n/a n/a
    ``08_first_route``          GDS           21.3     0.0      5.0       0           0   15,425
+   ``09_precoder_adders``      detail place  -33.4    -83.0    11.8      0.13% tiles n/a 14,354
+   ``10_second_route``         GDS           19.6     0.0      4.8       0           0   15,375
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands

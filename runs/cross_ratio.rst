@@ -17,15 +17,15 @@ the worst setup path to each endpoint. A group of one clock is a reference.
    ============ ============ ======== ======= ======== ======= ========= ============= =================
    Launch       Capture      Setup SS Hold SS Setup FF Hold FF Endpoints Arrival diff. Timed, none false
    ============ ============ ======== ======= ======== ======= ========= ============= =================
-   ``clk_core`` ``clk_core`` 21.3     35.1    300.4    10.1    4149      50.5          reference
-   ``clk_core`` ``clk_half`` 557.5    31.9    685.8    8.8     580       43.8          yes
-   ``clk_core`` ``clk_q``    460.3    39.0    621.5    5.0     45        47.8          yes
-   ``clk_half`` ``clk_core`` 205.6    34.3    533.0    16.6    413       47.4          yes
-   ``clk_half`` ``clk_half`` 190.1    33.7    715.0    6.1     12544     53.6          reference
-   ``clk_half`` ``clk_q``    1301.4   29.7    1462.5   5.9     503       43.5          yes
-   ``clk_q``    ``clk_core`` 243.4    55.8    540.9    24.5    135       49.3          yes
-   ``clk_q``    ``clk_half`` 707.2    43.7    1139.6   13.0    1430      43.9          yes
-   ``clk_q``    ``clk_q``    1329.2   33.9    1575.6   8.2     10614     43.4          reference
+   ``clk_core`` ``clk_core`` 19.6     33.9    305.7    7.6     4149      22.5          reference
+   ``clk_core`` ``clk_half`` 540.0    39.5    674.8    15.2    580       35.0          yes
+   ``clk_core`` ``clk_q``    438.5    35.8    603.8    8.9     45        24.2          yes
+   ``clk_half`` ``clk_core`` 203.5    24.9    535.2    8.4     413       36.8          yes
+   ``clk_half`` ``clk_half`` 219.0    34.1    717.7    4.8     12544     35.8          reference
+   ``clk_half`` ``clk_q``    1273.6   23.8    1440.5   5.0     503       29.9          yes
+   ``clk_q``    ``clk_core`` 260.6    55.8    553.7    20.1    135       25.9          yes
+   ``clk_q``    ``clk_half`` 694.4    41.4    1128.4   8.7     1430      30.5          yes
+   ``clk_q``    ``clk_q``    1313.3   33.6    1569.2   9.3     10614     28.3          reference
    ============ ============ ======== ======= ======== ======= ========= ============= =================
 
 The functional constraints hold no multicycle path, no false path and no

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_tree_pre.tcl   SRAM clock pins held off the tree builder
+# clock_tree_pre.tcl   Clock nets, SRAM pins and port buffer before the tree
 # ==============================================================================
 
 # The tree builder gives macros a tree of their own, which clocks them ahead
