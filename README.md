@@ -29,11 +29,11 @@ figures are estimates.
 | Throughput per beam, two units             | at least 35.1 Msps     | 35.156 Msps                                | sign-off bench          |
 | Setup, `func` and `shift`, SS/TT/FF        | slack at least 0       | +21.3 ps worst (func, SS)                  | sign-off slack          |
 | Hold, `func` and `shift`, SS/TT/FF         | slack at least 0       | +5.0 ps worst (FF)                         | sign-off slack          |
-| Skew within each clock, func               | at most 80 ps          | 52.0 / 77.7 / 58.1 ps (core/half/q, SS)    | clock_targets           |
-| Skew, shift                                | at most 80 ps          | 97.9 ps (SS), open                         | clock_targets           |
-| Insertion delay, `clk_core`                | at most 350 ps         | 377.4 ps (SS), open                        | clock_targets           |
-| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | 411.0 / 423.3 ps (SS), `clk_q` open        | clock_targets           |
-| Cross-ratio arrival difference             | at most 80 ps          | 51.6 ps worst                              | clock_targets           |
+| Skew within each clock, func               | at most 80 ps          | 23.9 / 54.6 / 31.7 ps (core/half/q, SS)    | clock_targets, run 10   |
+| Skew, shift                                | at most 80 ps          | 54.6 ps (SS), run 10                       | clock_targets           |
+| Insertion delay, `clk_core`                | at most 350 ps         | 339.5 ps (SS), run 10                      | clock_targets           |
+| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | 368.8 / 363.1 ps (SS), run 10              | clock_targets           |
+| Cross-ratio arrival difference             | at most 80 ps          | 42.1 ps worst, run 10                      | clock_targets           |
 | Cross-ratio paths                          | all timed, positive    | all six groups positive at SS and FF       | runs/cross_ratio.rst    |
 | Outline, width to height                   | 1.6:1                  | 1.6000                                     | outline_pins            |
 | Starting utilization                       | 52%                    | 52.19% at the floorplan                    | outline_pins            |
@@ -92,8 +92,11 @@ Open items, also listed in `signoff/pending`:
 
 * The 32 scan ports have no port buffer (sign-off `electrical`).
 * `runs/signoff.csv` is not recorded yet (sign-off `record`).
-* Insertion delay exceeds its target on `clk_core` (377.4 ps) and `clk_q`
-  (423.3 ps), and `scan_clk` skew in shift is 97.9 ps.
+* The clock figures above come from run 10, which meets every clock target
+  (`clk_core` insertion with 10.5 ps to spare). The sign-off figures come
+  from run 08, where insertion was over (377.4 ps on `clk_core`, 423.3 ps on
+  `clk_q`). Sign-off has not been run on run 10, whose final report shows
+  two small slew misses.
 * The cell count is about twice the plan's estimate, mostly in the eight
   lanes and the packet buffer, which made the die 1.19 times wider and taller.
 * Two control mutants survive (parser payload-end compare, bank handshake
