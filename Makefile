@@ -149,11 +149,15 @@ clean-flow:
 # project's own checks. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/prc
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
+
 signoff: layout
 	ODB=$(RESULTS)/6_final.odb NETLIST=$(BUILD)/final_scan.v \
 		$(OPENROAD) -exit -no_init -log $(BUILD)/logs/final_netlist.log flow/scripts/final_netlist.tcl
 	status=0; \
-	signoff run signoff/prc.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/prc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory layout-picture || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
 	RECORD=runs/cross_ratio.rst $(MAKE) --no-print-directory cross-ratio || status=1; \
 	ODB=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/slvt_share.tcl || status=1; \

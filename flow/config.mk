@@ -90,6 +90,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # and extraction.
 export HOLD_SLACK_MARGIN = 15
 
+# Run 10 ended with two slew misses at the slow corner after extraction
+# (323.9 and 320.3 ps against Liberty's 320 ps) on nets that the estimate
+# before routing had passed. Repair before and after global routing
+# overfixes slew and capacitance by this share (percent).
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 15
+
 # report_checks -from an input never ends once port delays refer to a
 # register behind the branch gates, whose test enable is a free input
 export SKIP_REPORT_METRICS = 1

@@ -90,12 +90,36 @@ proc output_net {inst} {
   return $net
 }
 
-set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
+# Each scan port gets a buffer of its own, as the flow gives every other
+# port, placed at the port's pin. The chains are stitched after the flow
+# buffers the ports, so the stitch adds them here. They are marked
+# dont_touch at the end, so that no repair removes them.
+proc port_buffer {master bterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set port_buffers {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
 
-  [[lindex $order 0] findITerm SI] connect [net_of [lindex $scan_ins $chain]]
+  set in_port [lindex $scan_ins $chain]
+  set in_buffer [port_buffer $buffer_master $in_port "scan_in_buffer_$chain"]
+  set in_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm A] connect [net_of $in_port]
+  [$in_buffer findITerm Y] connect $in_net
+  [[lindex $order 0] findITerm SI] connect $in_net
+  lappend port_buffers $in_buffer
   for {set i 1} {$i < [llength $order]} {incr i} {
     [[lindex $order $i] findITerm SI] connect [output_net [lindex $order [expr {$i - 1}]]]
   }
@@ -113,14 +137,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect [output_net $last]
   [$gate findITerm B] connect [[$last findITerm SE] getNet]
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
   $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
   $gate setPlacementStatus PLACED
+  set out_buffer [port_buffer $buffer_master $out_port "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $gated_net
+  [$out_buffer findITerm Y] connect $out_net
+  lappend port_buffers $out_buffer
 
   utl::report "Scan chain $chain: [llength $order] flops, [[lindex $scan_ins $chain] getName] to [$out_port getName]"
 }
 
-# Cells added by placement and by stitching join the supplies
+# Cells added by placement and by stitching join the supplies. global_connect
+# skips dont_touch cells, so the port buffers are marked after it.
 global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
