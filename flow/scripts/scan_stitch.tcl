@@ -95,8 +95,9 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # Each scan port gets a buffer of its own, as the flow gives every other
 # port, placed at the port's pin. The chains are stitched after the flow
-# buffers the ports, so the stitch adds them here. They are marked
-# dont_touch at the end, so that no repair removes them.
+# buffers the ports, so the stitch adds them here. They are not marked
+# dont_touch, since repair must be free to buffer the long wires between
+# them and the chains.
 proc port_buffer {master bterm name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -109,7 +110,6 @@ proc port_buffer {master bterm name} {
   return $buffer
 }
 
-set port_buffers {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
 
@@ -119,7 +119,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$in_buffer findITerm A] connect [net_of $in_port]
   [$in_buffer findITerm Y] connect $in_net
   [[lindex $order 0] findITerm SI] connect $in_net
-  lappend port_buffers $in_buffer
   for {set i 1} {$i < [llength $order]} {incr i} {
     [[lindex $order $i] findITerm SI] connect [output_net [lindex $order [expr {$i - 1}]]]
   }
@@ -146,14 +145,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_buffer [port_buffer $buffer_master $out_port "scan_out_buffer_$chain"]
   [$out_buffer findITerm A] connect $gated_net
   [$out_buffer findITerm Y] connect $out_net
-  lappend port_buffers $out_buffer
 
   utl::report "Scan chain $chain: [llength $order] flops, [[lindex $scan_ins $chain] getName] to [$out_port getName]"
 }
 
-# Cells added by placement and by stitching join the supplies. global_connect
-# skips dont_touch cells, so the port buffers are marked after it.
+# Cells added by placement and by stitching join the supplies
 global_connect
-foreach buffer $port_buffers {
-  $buffer setDoNotTouch 1
-}
