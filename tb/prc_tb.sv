@@ -2169,6 +2169,33 @@ module prc_bench #(
     frames(40);
     request_status();
     frames(20);
+
+    // Bank packet cut by rst_q_n, then a swap
+    // The cut packet selects set 0, which is already active, because the
+    // reset may cut its change or let it apply. It ends in each clk_q cycle of
+    // a frame, and the reset follows zero to three clk_q cycles behind it.
+    for (int index = 0; index < FRAME; index++) begin
+      sample_hold = 1'b1;
+      waited = 0;
+      while (offering && !stuck(waited, 100 * FRAME, "the ingress to take a beat")) begin
+        @(cycle_done);
+      end
+      wait_frame_start();
+      cycles(4 * (index % (FRAME / 4)));
+      send(bank_payload(1'b0, 0));
+      wait_config_sent();
+      cycles(4 * (index / (FRAME / 4)));
+      send(bank_payload(1'b1, 0));
+      config_hold = 1'b1;
+      pulse_reset(1'b1, 1'b0, 1'b0);
+      ready_deadline = core_edge + READY_BOUND;
+      config_hold = 1'b0;
+      wait_config_sent();
+      sample_hold = 1'b0;
+      frames(12);
+    end
+    request_status();
+    frames(20);
     vectors_to_send = 0;
     finish_run(330);
   endtask
@@ -2212,16 +2239,21 @@ module prc_bench #(
     finish_run(100);
   endtask
 
-  // div_sync aligned and misaligned in mid-traffic
+  // div_sync aligned and misaligned in mid-traffic, then the clock root in scan mode
   function automatic int frame_phase(int edge_index);
     return ((edge_index - frame_origin) % FRAME + FRAME) % FRAME;
   endfunction
 
+  function automatic logic [295:0] outputs_now();
+    return {s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast, rl_out_valid, rl_out_data};
+  endfunction
+
   task automatic test_div_sync();
-    int offsets [5];
-    int phase_before;
-    int phase_after;
-    int waited;
+    int           offsets [5];
+    int           phase_before;
+    int           phase_after;
+    int           waited;
+    logic [295:0] held;
     offsets = '{FRAME - 3, 5, FRAME / 2 + 3, 2, FRAME - 4};
     start_run();
     initial_weights();
@@ -2254,6 +2286,24 @@ module prc_bench #(
     request_status();
     frames(20);
     vectors_to_send = 0;
+
+    // Clock root on a still scan_clk
+    // With scan_mode high no register may take a clk_core edge. The stop
+    // lasts whole frames so that the divided phase is where the bench expects
+    // it afterwards.
+    drain();
+    link_checking = 1'b0;
+    scan_mode     = 1'b1;
+    held          = outputs_now();
+    for (int cycle = 0; cycle < 8 * FRAME; cycle++) begin
+      @(cycle_done);
+      if (outputs_now() !== held) begin
+        fail("an output changed while scan_mode selected scan_clk, which stood still");
+        break;
+      end
+    end
+    scan_mode     = 1'b0;
+    link_checking = 1'b1;
     finish_run(100);
   endtask
 
@@ -2314,12 +2364,23 @@ module prc_bench #(
 
   // Polynomial blocks count taken vectors, with the source at half rate
   task automatic test_segments();
-    bytes_t packet;
-    int     count;
+    bytes_t    packet;
+    int        count;
+    bit [63:0] doppler_words [$];
+    bit [63:0] delay_words [$];
     start_run();
     initial_weights();
     send_coefficients(3);
     send_coefficients(9, 1);
+
+    // Coefficient data that reads as a command
+    // Beam 2 of segment 3 is written again, both tables in one packet. Each
+    // first c0 holds the bytes of a one-word coefficient command for the
+    // other table.
+    doppler_words = '{{32'h2345_6789, 32'h01C0_0102}, {32'hFF40_0000, 32'h0300_0000}};
+    delay_words   = '{{32'h2000_0000, 32'h0180_0002}, {32'h0080_0000, 32'h0200_0000}};
+    send(append(coefficient_payload(0, 2 * 32 + 3 * 2, doppler_words),
+                coefficient_payload(1, 2 * 32 + 3 * 2, delay_words)));
 
     // Coefficients with a bad CRC must not land
     packet = make_packet(ADDRESS, HOST, '{OPCODE_COEFFICIENTS, 8'd1, 8'd6, 8'd1, 1, 2, 3, 4, 5, 6, 7, 8});
