@@ -17,6 +17,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The platform's *xp* pattern also bars the HB delay cells. Freed for hold
+# alone, they took the hold buffers on run 10's tree from 8,374 to 5,448.
+unset_dont_use [get_lib_cells {*/HB*}]
+
 report_worst_slack -min
 report_tns -min
 
