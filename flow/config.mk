@@ -87,8 +87,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Hold is repaired with this margin at the fast corner alone, after the
 # tree (hold_repair.tcl). It covers the gap between the flow's parasitics
-# and extraction.
-export HOLD_SLACK_MARGIN = 15
+# and extraction, which was about 15 ps in run 11 (0.3 ps left at sign-off).
+export HOLD_SLACK_MARGIN = 25
 
 # Run 10 ended with two slew misses at the slow corner after extraction
 # (323.9 and 320.3 ps against Liberty's 320 ps) on nets that the estimate

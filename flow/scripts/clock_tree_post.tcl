@@ -104,10 +104,17 @@ foreach entry $::sram_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Just outside the pin edge of the macro, in the channel
+  # Past the end of the macro nearest the pin, not in the channel. The
+  # channel's short rails reach only one or two M5 straps, and with a leaf
+  # buffer beside it run 11 read 2.04% of drop on VSS there.
   set box [$inst getBBox]
-  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * [$sram_buffer getWidth] : [$box xMax] + [$sram_buffer getWidth]}]
-  $buffer setLocation $side [expr {min(max($y, [$box yMin]), [$box yMax] - [$sram_buffer getHeight])}]
+  set clearance [expr {3 * $dbu}]
+  if {[$box yMax] - $y < $y - [$box yMin]} {
+    set place_y [expr {[$box yMax] + $clearance}]
+  } else {
+    set place_y [expr {[$box yMin] - $clearance - [$sram_buffer getHeight]}]
+  }
+  $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] $place_y
   $buffer setPlacementStatus PLACED
 
   utl::report [format "%s on %s, fed from %s, %.1f um away" $inst_name $clock [$feed getName] [expr {$best_distance / double($dbu)}]]
