@@ -148,11 +148,12 @@ The block has two modes, set by static inputs as below.
 
 In shift the mux selects ``scan_clk``, and ``scan_en`` on the gates' test
 enable makes every branch pass every ``scan_clk`` edge through the same trees
-as in function. Because the timer propagates no clock through a gate whose
-test enable is held at 1, constraints that hold ``scan_en`` at 1 must create
-``scan_clk`` again as a generated clock (divide by 1) on each gate output. The
-flow's shift constraints leave ``scan_en`` free so that the trees are timed
-and repaired for shift hold.
+as in function. The timer propagates no clock through a gate whose test
+enable is a constant, so the shift constraints hold ``scan_en`` at 1 on the
+registers' scan enable pins and leave the port and the gates free. The
+gates then pass ``scan_clk`` with their true delay. The flow's constraints
+leave ``scan_en`` free as well, so that the trees are timed and repaired for
+shift hold.
 
 3 Resets
 ========
@@ -358,11 +359,12 @@ counts 24.6 mW of macro power, 2.4 mW above the 22.2 mW estimate.
 --------
 
 The die is 1.6:1, width to height, and its core is sized so that standard
-cells, taps and macros fill 52% of it. The area is set after the first
-synthesis and fixed at RTL freeze. The cell area comes from that synthesis and
-is not measured yet. Until then the first estimate is used: about 12,000
-registers (with the lane FIFOs and the packet buffer) and 40,000 other cells
-in 7,900 um². The derivation is below.
+cells, taps and macros fill 52% of it at the floorplan (the floorplan
+stage reports 21,404 um² of instances). The area was set
+after the first synthesis of the whole RTL and is fixed at RTL freeze
+(section 12). That synthesis gave 105,174 cells, about twice the plan's
+estimate of 50,000, mostly in the eight lanes and the 256-byte packet
+buffer. The derivation is below.
 
 .. table:: Core size
 
@@ -372,10 +374,12 @@ in 7,900 um². The derivation is below.
    Coefficient macros             2 x 16.72 x 42.0 um                   1,404.5 um²
    History and weight macros      16 x 8.36 x 42.0 um                   5,617.9 um²
    Macro area                                                           7,022.4 um²
-   Cell area (estimate)           not measured yet                      7,900 um²
-   Core area                      (7,022.4 + 7,900) / 0.52              28,697 um²
-   Core width                     sqrt(1.6 x 28,697)                    214.3 um
-   Core height                    214.3 / 1.6                           133.9 um
+   Cells and taps at floorplan    synthesized netlist with scan flops   14,382 um²
+   Core width                     4,744 sites of 0.054 um               256.176 um
+   Core height                    593 rows of 0.270 um                  160.110 um
+   Core area                      256.176 x 160.110 um                  41,016 um²
+   Utilization                    (7,022.4 + 14,382) / 41,016           52.19%
+   Die                            core with 2.16 um and 1.35 um margins 260.496 x 162.810 um
    ============================== ===================================== ================
 
 8.2 Placement
@@ -514,7 +518,7 @@ with its own constraints, at the kit's corners listed below.
    ====== ======== =========== ==============================================================
 
 The project's own scripts measure what the command does not. They are listed
-below. None of them is written yet.
+below, and ``make signoff`` runs each of them after the command.
 
 .. table:: Project scripts
 
@@ -528,6 +532,7 @@ below. None of them is written yet.
    ``scripts/check_floorplan.tcl``  outline and utilization, keep-outs, pin sides and order, macro
                                     orientation, scan chains and routing layers of the placed design
    ``scripts/slvt_share.tcl``       share of SLVT cells, at most 35%
+   ``scripts/outline_pins.tcl``     outline, utilization and pin order at the floorplan
    ``tests/scan_shift/run.sh``      shift simulation of a pattern through all 16 chains
    ``tests/reset_x/run.sh``         four-state simulation (Icarus) in which no control output is
                                     unknown after reset
@@ -535,3 +540,25 @@ below. None of them is written yet.
 
 The bench prints ``FIGURE msps_per_beam`` from its sustained workload,
 measured on the egress as samples per feed per microsecond of simulated time.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``73dc0ad``, the last change under ``rtl/``
+(carry-save accumulate in the precoder units). The outline and size at
+freeze are given below.
+
+.. table:: Frozen outline and size
+
+   ============================ ===========================================
+   Quantity                     Value
+   ============================ ===========================================
+   Die                          260.496 x 162.810 um, 1.6:1
+   Core                         (2.160, 1.350) to (258.336, 161.460) um
+   Synthesized cells            105,174 with 18 SRAM macros
+   Synthesized area             20,217 um², macros included
+   Utilization at floorplan     52.19%
+   ============================ ===========================================
+
+After freeze, an RTL change needs a reason from a report, a review finding
+or a failing test, and the change and its reason are recorded with it.

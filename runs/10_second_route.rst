@@ -37,7 +37,7 @@ session.
 .. table:: Routed runs (ps unless stated)
 
    ================================== ============ ============ =======
-   Figure                             Run 08       Run 09       Limit
+   Figure                             Run 08       Run 10       Limit
    ================================== ============ ============ =======
    Setup WNS, slow corner             21.3         19.6         0
    Hold WNS, fast corner              5.0          4.8          0

@@ -17,9 +17,10 @@ the clocks are propagated, and hold is taken at the fast corner in a session
 of its own (run 06). Overflow is the global placer's estimated routing
 overflow up to placement and the global router's after it. Area is the
 standard-cell area with taps, without fill. The 18 SRAMs add 7,022 um2 to
-every run. The row after run 04 repeats it from a clean checkout with the
-RTL of that time (105,255 cells). It took 10 min 40 s, and both checks
-passed.
+every run. From run 11 on, WNS, TNS and hold are sign-off's, with extracted
+parasitics, at the worst corner of both modes. The row after run 04 repeats it
+from a clean checkout with the RTL of that time (105,255 cells). It took 10
+min 40 s, and both checks passed.
 
 .. table:: Runs
 
@@ -37,6 +38,7 @@ passed.
    ``08_first_route``          GDS           21.3     0.0      5.0       0           0   15,425
    ``09_precoder_adders``      detail place  -33.4    -83.0    11.8      0.13% tiles n/a 14,354
    ``10_second_route``         GDS           19.6     0.0      4.8       0           0   15,375
+   ``11_first_make_signoff``   sign-off      21.8     0.0      0.3       0           0   15,421
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands

@@ -17,32 +17,36 @@ The layout picture is written by the flow after routing.
 
 ## Targets
 
-The table below compares the specification's targets with the routed layout
-of the first full pass (6_final.odb at commit of the run records 05 to 09).
-Sign-off figures come from `signoff run` on a saved copy of that layout, the
-clock figures from `scripts/clock_targets.tcl` with its extracted SPEF.
-SRAM timing and power rest on typical-only models, so the IR and power
-figures are estimates.
+The table below compares the specification's targets with run 11, the first
+`make signoff` from a clean checkout (commit `2392764`, record
+`runs/11_first_make_signoff.rst`). Sign-off figures come from its
+`signoff run`, clock figures from `scripts/clock_targets.tcl` on its
+extracted layout. SRAM timing and power rest on typical-only models, so the
+IR and power figures are estimates.
 
-| Target                                     | Limit                  | Measured                                   | Run                     |
+| Target                                     | Limit                  | Measured, run 11                           | Source                  |
 |--------------------------------------------|------------------------|--------------------------------------------|-------------------------|
 | Throughput per beam, two units             | at least 35.1 Msps     | 35.156 Msps                                | sign-off bench          |
-| Setup, `func` and `shift`, SS/TT/FF        | slack at least 0       | +21.3 ps worst (func, SS)                  | sign-off slack          |
-| Hold, `func` and `shift`, SS/TT/FF         | slack at least 0       | +5.0 ps worst (FF)                         | sign-off slack          |
-| Skew within each clock, func               | at most 80 ps          | 23.9 / 54.6 / 31.7 ps (core/half/q, SS)    | clock_targets, run 10   |
-| Skew, shift                                | at most 80 ps          | 54.6 ps (SS), run 10                       | clock_targets           |
-| Insertion delay, `clk_core`                | at most 350 ps         | 339.5 ps (SS), run 10                      | clock_targets           |
-| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | 368.8 / 363.1 ps (SS), run 10              | clock_targets           |
-| Cross-ratio arrival difference             | at most 80 ps          | 42.1 ps worst, run 10                      | clock_targets           |
+| Setup, `func` and `shift`, SS/TT/FF        | slack at least 0       | +21.8 ps worst (func, SS)                  | sign-off slack          |
+| Hold, `func` and `shift`, SS/TT/FF         | slack at least 0       | +0.3 ps worst (FF)                         | sign-off slack          |
+| Skew within each clock, func               | at most 80 ps          | 26.5 / 55.7 / 31.2 ps (core/half/q, SS)    | clock_targets           |
+| Skew, shift                                | at most 80 ps          | 64.8 ps (SS)                               | clock_targets           |
+| Insertion delay, `clk_core`                | at most 350 ps         | 329.0 ps (SS)                              | clock_targets           |
+| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | 367.3 / 359.5 ps (SS)                      | clock_targets           |
+| Cross-ratio arrival difference             | at most 80 ps          | 56.8 ps worst (SS)                         | clock_targets           |
 | Cross-ratio paths                          | all timed, positive    | all six groups positive at SS and FF       | runs/cross_ratio.rst    |
 | Outline, width to height                   | 1.6:1                  | 1.6000                                     | outline_pins            |
 | Starting utilization                       | 52%                    | 52.19% at the floorplan                    | outline_pins            |
-| SLVT cells                                 | at most 35%            | 5.9% (placed, clean-checkout CI flow)      | check_floorplan         |
-| Static IR drop per rail                    | at most 2%             | 1.91% (estimate)                           | sign-off ir             |
-| Cells                                      | about 50,000 planned   | 105,174 synthesized, 112,274 placed        | sign-off size, placement|
+| SLVT cells                                 | at most 35%            | 5.6%                                       | slvt_share              |
+| Static IR drop per rail                    | at most 2%             | 2.04% on VSS (estimate), missed            | sign-off ir             |
+| Cells                                      | about 50,000 planned   | 105,174 synthesized with 18 macros         | sign-off size           |
 | DRC, LVS, routing                          | clean                  | pass                                       | sign-off drc, lvs       |
 | Line and branch coverage                   | at least 90%           | 98.5% / 97.5%                              | sign-off coverage       |
 | Mutants caught                             | 85% / 70%              | 96.7% / 90%                                | sign-off mutants        |
+
+The bench at commit `2a89b3a` and later catches every mutant of both draws
+(30 of 30 and 20 of 20, one proved equivalent, coverage 98.5% / 97.7%), in a
+`signoff run --only lock,design,bench,coverage,mutants` of that commit.
 
 ## Documents
 
@@ -84,21 +88,24 @@ It takes hours and runs outside CI.
 ## Status
 
 The design is not signed off. Only a `make signoff` run that ends in SIGNOFF
-PASS, with the project's own scripts passing, counts as signed off. The first
-full pass was run stage by stage, not yet as one `make signoff` from a clean
-checkout, and sign-off was run by groups on a saved copy of its layout.
+PASS, with the project's own scripts passing, counts as signed off.
 
-Open items, also listed in `signoff/pending`:
+RTL freeze is declared at commit `73dc0ad`, the last change under `rtl/`.
+The die is 260.496 x 162.810 um with its core from (2.160, 1.350) to
+(258.336, 161.460) um, and synthesis gives 105,174 cells and 18 SRAM macros.
+From here on, an RTL change needs a reason from a report, a review finding
+or a failing test.
 
-* The 32 scan ports have no port buffer (sign-off `electrical`).
-* `runs/signoff.csv` is not recorded yet (sign-off `record`).
-* The clock figures above come from run 10, which meets every clock target
-  (`clk_core` insertion with 10.5 ps to spare). The sign-off figures come
-  from run 08, where insertion was over (377.4 ps on `clk_core`, 423.3 ps on
-  `clk_q`). Sign-off has not been run on run 10, whose final report shows
-  two small slew misses.
+Run 11 ended SIGNOFF FAIL on one real miss: 2.04% of static drop on VSS
+between two weight SRAMs, where an SRAM clock buffer and a leaf clock
+buffer end a short row in a 10 um channel. Its electrical and record
+checks failed only on pending rows that the run had cleared, which are
+removed. Its hold slack was +0.3 ps.
+
+Other open items:
+
 * The cell count is about twice the plan's estimate, mostly in the eight
   lanes and the packet buffer, which made the die 1.19 times wider and taller.
-* Two control mutants survive (parser payload-end compare, bank handshake
-  flag), and one mutant of the clock mux select cannot be seen in `func`.
-* RTL freeze is not declared.
+* Hold repair inserts about 8,800 buffers, over half of them on scan links.
+* The bench never toggles `scan_clk`. It checks that the block stands still
+  on a still `scan_clk` in scan mode, not that it runs on it.
