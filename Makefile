@@ -159,6 +159,7 @@ signoff: layout
 	signoff run signoff/prc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory layout-picture || status=1; \
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv 0.7 runs/ir_map_vdd.png || status=1; \
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv 0.7 runs/ir_map_vss.png --ground || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
 	RECORD=runs/cross_ratio.rst $(MAKE) --no-print-directory cross-ratio || status=1; \
 	ODB=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/slvt_share.tcl || status=1; \

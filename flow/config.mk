@@ -88,7 +88,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Hold is repaired with this margin at the fast corner alone, after the
 # tree (hold_repair.tcl). It covers the gap between the flow's parasitics
 # and extraction, which was about 15 ps in run 11 (0.3 ps left at sign-off).
-export HOLD_SLACK_MARGIN = 25
+# With the HB cells a margin of 15 ps took 5,811 hold buffers and 25 ps took
+# 13,958 (run 12).
+export HOLD_SLACK_MARGIN = 20
 
 # Run 10 ended with two slew misses at the slow corner after extraction
 # (323.9 and 320.3 ps against Liberty's 320 ps) on nets that the estimate
