@@ -14,7 +14,7 @@ concrete cases through it. Each fault that a case could show is listed
 below with its fix. The last column names the test or check that covers the
 fix and its result. Bench runs are named ``test=NAME`` and are runs of the
 self-checking top-level testbench, which passes every run in the sign-off
-``bench`` check of run 11 (``make signoff``). The unit tests, the four-state
+``bench`` check of run 13 (``make signoff``). The unit tests, the four-state
 reset test and the one-unit build passed on the same RTL (section 2). Run
 numbers refer to the run records of the layout.
 
@@ -25,19 +25,19 @@ numbers refer to the run records of the layout.
    ===== ====== ============================================ ======== ========================================== ======================================
    DR-1  first  The phase counter and the ``div_sync``       high     No register on the root. The phase chain   ``scripts/clock_targets.tcl`` on the
                 register were clocked on the root, about 70           and the ``div_sync`` register sit on the   routed layout: worst cross-ratio
-                ps after the pin, while the leaves that they          ``clk_core`` tree, and the root holds only arrival difference 56.8 ps against
-                drive are clocked at 300 to 420 ps. That is           the mux and the three branch cells.        80 ps (run 11, pass). Sign-off
-                230 to 350 ps of arrival difference against                                                      ``clocks`` and ``slack`` (run 11).
+                ps after the pin, while the leaves that they          ``clk_core`` tree, and the root holds only arrival difference 45.3 ps against
+                drive are clocked at 300 to 420 ps. That is           the mux and the three branch cells.        80 ps (run 13, pass). Sign-off
+                230 to 350 ps of arrival difference against                                                      ``clocks`` and ``slack`` (run 13, pass).
                 the 80 ps limit, and as much hold padding on
                 each path.
    DR-2  first  The ``clk_core`` branch passed through a     high     A clock buffer on the ``clk_core`` branch. CI placement check: no unconstrained
                 clock gate with its enable tied to 1. The             The flow's constraints leave ``scan_en``   endpoint (pass). Sign-off
                 timer passes no clock edge through such a             free. The shift constraints hold           ``constrained`` and ``slack`` in
-                gate, so every ``clk_core`` register was              ``scan_en`` at 1 on the registers' scan    ``func`` and ``shift`` (run 11).
+                gate, so every ``clk_core`` register was              ``scan_en`` at 1 on the registers' scan    ``func`` and ``shift`` (run 13, pass).
                 untimed. Holding ``scan_en`` at 1 in shift            enable pins, not on the gates.
                 does the same to all three branches.
    DR-3  first  ``s_axis_tready`` from a ``clk_half`` FIFO   high     ``s_axis_tready`` is a ``clk_q`` register  Sign-off ``slack`` and ``sdc`` on the
-                pointer leaves 3,555.6 - 1,777.8 - 1,600 -            computed from fill levels already          port budgets (run 11).
+                pointer leaves 3,555.6 - 1,777.8 - 1,600 -            computed from fill levels already          port budgets (run 13, pass).
                 107 = 71 ps for clock-to-output, compare and          registered into ``clk_q``. Egress outputs  ``test=backpressure`` (pass).
                 wire. An ``s_axis_tready`` that depends on            come from ``clk_half`` registers.
                 the beam tag is an input-to-output path with
@@ -77,13 +77,13 @@ numbers refer to the run records of the layout.
                                                                       build.
    DR-10 first  From the south-edge pin to unit 0's weight   medium   The north row is mirrored so that clock    ``scripts/clock_targets.tcl`` on the
                 SRAMs at the north edge is at least 150 um.           pins face the middle, and the root sits at routed layout: ``clk_core`` insertion
-                Mux, gate, a repeated trunk and three buffer          the die's centre, with 90 ps above and 250 329.0 ps against 350 ps (run 11,
+                Mux, gate, a repeated trunk and three buffer          the die's centre, with 90 ps above and 250 343.4 ps against 350 ps (run 13,
                 levels put the ``clk_core`` insertion near            ps below the branch cells in LVT clock     pass). Run 8 missed it at 377.4 ps.
                 380 ps against the 350 ps limit.                      cells.
    DR-11 first  Macros at 24.6 mW and 10 to 15 mW of logic   medium   The feed model is a 16 um pad a bump at 50 Sign-off ``ir`` with those sources:
-                give 1.2 to 1.4 W/mm², about 3 W/mm² over a           um pitch a rail, fed at the M9 straps      2.04% on VSS against 2% (run 11,
-                weight-SRAM cluster. Fed at one point a               under each pad, with mesh and bumps sized  estimate, missed in a channel
-                bump, the estimated drop exceeded 2%.                 for the clusters.                          between SRAMs). Run 8: 1.91%.
+                give 1.2 to 1.4 W/mm², about 3 W/mm² over a           um pitch a rail, fed at the M9 straps      1.91% on VSS against 2% (run 13,
+                weight-SRAM cluster. Fed at one point a               under each pad, with mesh and bumps sized  estimate, pass). Run 11 missed at
+                bump, the estimated drop exceeded 2%.                 for the clusters.                          2.04% in a channel between SRAMs.
    DR-12 second With ``m_axis_tready`` held low, frames went high     A vector is taken only when the egress has ``test=backpressure``: egress held
                 on taking vectors, so results overflowed the          reserved room for its eight results, so    low for long stretches and at random
                 egress FIFO and were lost while                       back-pressure reaches ``s_axis_tready``    (pass).
@@ -125,11 +125,11 @@ The results in the table above come from the runs below.
    ====================================== ========================================================
    Run                                    Content
    ====================================== ========================================================
-   Sign-off ``bench``, run 11             every ``test=NAME`` run of the top-level testbench
+   Sign-off ``bench``, run 13             every ``test=NAME`` run of the top-level testbench
    ``tests/unit/clock/run.sh``            divider phase, resync and lost-frame count of the root
    ``tests/unit/egress/run.sh``           egress slots, reservation, status packets and resets
    ``tests/reset_x/run.sh``               four-state outputs after ``div_sync`` and the resets
    ``tests/one_unit/run.sh``              one-unit build against the reference model
-   ``scripts/clock_targets.tcl``, run 11  skew, insertion and cross-ratio arrival difference
-   Sign-off ``ir``, runs 8 and 11         static drop with the bump feed model
+   ``scripts/clock_targets.tcl``, run 13  skew, insertion and cross-ratio arrival difference
+   Sign-off ``ir``, runs 11 and 13        static drop with the bump feed model
    ====================================== ========================================================

@@ -39,6 +39,8 @@ min 40 s, and both checks passed.
    ``09_precoder_adders``      detail place  -33.4    -83.0    11.8      0.13% tiles n/a 14,354
    ``10_second_route``         GDS           19.6     0.0      4.8       0           0   15,375
    ``11_first_make_signoff``   sign-off      21.8     0.0      0.3       0           0   15,421
+   ``12_channel_buffers``      sign-off      25.0     0.0      3.0       0           0   16,200
+   ``13_signoff_pass``         sign-off      24.3     0.0      8.0       0           0   15,895
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands
@@ -69,4 +71,24 @@ under ``build/prc/results``. A stage reruns only when its inputs have changed.
    ``place-checks``   ``flow/scripts/place_checks.tcl`` and ``scripts/check_floorplan.tcl``
    ``place-report``   ``build/prc/reports/place_report.log``: worst paths by clock group
    ``early``          ``signoff run --early`` on the placed database
+   ``signoff``        the whole chain, ``signoff run`` and every project script, below
    ================== ==================================================================
+
+3 Files written by runs
+=======================
+
+The files below are generated, and are committed from run 13 so that the
+layout can be judged without rebuilding it.
+
+.. table:: Generated files
+
+   ============================= ==============================================================
+   File                          Generator
+   ============================= ==============================================================
+   ``signoff.csv``               ``signoff run --record`` (baseline of the record check)
+   ``layout.png``                ``flow/scripts/layout_picture.tcl``
+   ``ir_map_vdd.png``            ``scripts/ir_map.py`` from the sign-off VDD voltage report
+   ``ir_map_vss.png``            ``scripts/ir_map.py`` from the sign-off VSS voltage report
+   ``cross_ratio.rst``           ``scripts/cross_ratio.tcl``
+   ``clock_targets_*.txt``       ``scripts/clock_targets.tcl``, one mode and corner a file
+   ============================= ==============================================================

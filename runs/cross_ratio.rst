@@ -17,15 +17,15 @@ the worst setup path to each endpoint. A group of one clock is a reference.
    ============ ============ ======== ======= ======== ======= ========= ============= =================
    Launch       Capture      Setup SS Hold SS Setup FF Hold FF Endpoints Arrival diff. Timed, none false
    ============ ============ ======== ======= ======== ======= ========= ============= =================
-   ``clk_core`` ``clk_core`` 19.6     33.9    305.7    7.6     4149      22.5          reference
-   ``clk_core`` ``clk_half`` 540.0    39.5    674.8    15.2    580       35.0          yes
-   ``clk_core`` ``clk_q``    438.5    35.8    603.8    8.9     45        24.2          yes
-   ``clk_half`` ``clk_core`` 203.5    24.9    535.2    8.4     413       36.8          yes
-   ``clk_half`` ``clk_half`` 219.0    34.1    717.7    4.8     12544     35.8          reference
-   ``clk_half`` ``clk_q``    1273.6   23.8    1440.5   5.0     503       29.9          yes
-   ``clk_q``    ``clk_core`` 260.6    55.8    553.7    20.1    135       25.9          yes
-   ``clk_q``    ``clk_half`` 694.4    41.4    1128.4   8.7     1430      30.5          yes
-   ``clk_q``    ``clk_q``    1313.3   33.6    1569.2   9.3     10614     28.3          reference
+   ``clk_core`` ``clk_core`` 24.3     40.0    262.4    14.4    4149      26.2          reference
+   ``clk_core`` ``clk_half`` 520.1    61.4    671.0    9.3     580       31.0          yes
+   ``clk_core`` ``clk_q``    437.9    81.5    605.3    33.2    45        28.0          yes
+   ``clk_half`` ``clk_core`` 196.1    27.0    526.2    12.8    413       45.3          yes
+   ``clk_half`` ``clk_half`` 212.4    42.9    690.0    9.9     12544     33.3          reference
+   ``clk_half`` ``clk_q``    1258.2   37.6    1437.8   15.7    503       34.0          yes
+   ``clk_q``    ``clk_core`` 265.4    54.3    557.3    18.1    135       27.8          yes
+   ``clk_q``    ``clk_half`` 407.3    52.3    994.9    8.0     1430      33.2          yes
+   ``clk_q``    ``clk_q``    1305.7   43.6    1581.2   14.4    10614     29.6          reference
    ============ ============ ======== ======= ======== ======= ========= ============= =================
 
 The functional constraints hold no multicycle path, no false path and no

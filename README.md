@@ -17,36 +17,39 @@ The layout picture is written by the flow after routing.
 
 ## Targets
 
-The table below compares the specification's targets with run 11, the first
-`make signoff` from a clean checkout (commit `2392764`, record
-`runs/11_first_make_signoff.rst`). Sign-off figures come from its
-`signoff run`, clock figures from `scripts/clock_targets.tcl` on its
+The table below compares the specification's targets with run 13, a
+`make signoff` from a clean checkout of commit `5237676` that ended in
+SIGNOFF PASS (record `runs/13_signoff_pass.rst`). Sign-off figures come from
+its `signoff run`, clock figures from `scripts/clock_targets.tcl` on its
 extracted layout. SRAM timing and power rest on typical-only models, so the
 IR and power figures are estimates.
 
-| Target                                     | Limit                  | Measured, run 11                           | Source                  |
+| Target                                     | Limit                  | Measured, run 13                           | Source                  |
 |--------------------------------------------|------------------------|--------------------------------------------|-------------------------|
 | Throughput per beam, two units             | at least 35.1 Msps     | 35.156 Msps                                | sign-off bench          |
-| Setup, `func` and `shift`, SS/TT/FF        | slack at least 0       | +21.8 ps worst (func, SS)                  | sign-off slack          |
-| Hold, `func` and `shift`, SS/TT/FF         | slack at least 0       | +0.3 ps worst (FF)                         | sign-off slack          |
-| Skew within each clock, func               | at most 80 ps          | 26.5 / 55.7 / 31.2 ps (core/half/q, SS)    | clock_targets           |
-| Skew, shift                                | at most 80 ps          | 64.8 ps (SS)                               | clock_targets           |
-| Insertion delay, `clk_core`                | at most 350 ps         | 329.0 ps (SS)                              | clock_targets           |
-| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | 367.3 / 359.5 ps (SS)                      | clock_targets           |
-| Cross-ratio arrival difference             | at most 80 ps          | 56.8 ps worst (SS)                         | clock_targets           |
+| Setup, `func` and `shift`, SS/TT/FF        | slack at least 0       | +24.3 ps worst (func, SS)                  | sign-off slack          |
+| Hold, `func` and `shift`, SS/TT/FF         | slack at least 0       | +8.0 ps worst (FF)                         | sign-off slack          |
+| Skew within each clock, func               | at most 80 ps          | 26.9 / 52.0 / 32.9 ps (core/half/q, SS)    | clock_targets           |
+| Skew, shift                                | at most 80 ps          | 52.0 ps (SS)                               | clock_targets           |
+| Insertion delay, `clk_core`                | at most 350 ps         | 343.4 ps (SS)                              | clock_targets           |
+| Insertion delay, `clk_half` and `clk_q`    | at most 420 ps         | 368.1 / 364.0 ps (SS)                      | clock_targets           |
+| Cross-ratio arrival difference             | at most 80 ps          | 45.3 ps worst (SS)                         | clock_targets           |
 | Cross-ratio paths                          | all timed, positive    | all six groups positive at SS and FF       | runs/cross_ratio.rst    |
 | Outline, width to height                   | 1.6:1                  | 1.6000                                     | outline_pins            |
 | Starting utilization                       | 52%                    | 52.19% at the floorplan                    | outline_pins            |
-| SLVT cells                                 | at most 35%            | 5.6%                                       | slvt_share              |
-| Static IR drop per rail                    | at most 2%             | 2.04% on VSS (estimate), missed            | sign-off ir             |
+| SLVT cells                                 | at most 35%            | 5.4%                                       | slvt_share              |
+| Static IR drop per rail                    | at most 2%             | 1.91% VSS, 1.63% VDD (estimate)            | sign-off ir             |
+| Power on the bench workload                | none stated            | 96.3 mW (estimate)                         | sign-off power          |
 | Cells                                      | about 50,000 planned   | 105,174 synthesized with 18 macros         | sign-off size           |
 | DRC, LVS, routing                          | clean                  | pass                                       | sign-off drc, lvs       |
-| Line and branch coverage                   | at least 90%           | 98.5% / 97.5%                              | sign-off coverage       |
-| Mutants caught                             | 85% / 70%              | 96.7% / 90%                                | sign-off mutants        |
+| Line and branch coverage                   | at least 90%           | 98.5% / 97.7%                              | sign-off coverage       |
+| Mutants caught                             | 85% / 70%              | 100% / 100% (one proved equivalent)        | sign-off mutants        |
+| Scan shift through 16 chains               | every chain            | pass, 894 to 895 flops a chain             | tests/scan_shift        |
+| Control outputs known after reset          | none unknown           | pass                                       | tests/reset_x           |
 
-The bench at commit `2a89b3a` and later catches every mutant of both draws
-(30 of 30 and 20 of 20, one proved equivalent, coverage 98.5% / 97.7%), in a
-`signoff run --only lock,design,bench,coverage,mutants` of that commit.
+The static drop maps of the run are `runs/ir_map_vss.png` and
+`runs/ir_map_vdd.png`, drawn by `scripts/ir_map.py` from the sign-off
+voltage reports.
 
 ## Documents
 
@@ -83,12 +86,15 @@ signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants
 one-unit build, the flow through global placement with its checks, the early
 sign-off and the scan shift of the placed netlist. `make signoff` rebuilds
 the block to GDS and runs the whole sign-off with the project's own scripts.
-It takes hours and runs outside CI.
+It runs outside CI and took 1 h 56 min in run 13, beside another layout run.
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
 ## Status
 
-The design is not signed off. Only a `make signoff` run that ends in SIGNOFF
-PASS, with the project's own scripts passing, counts as signed off.
+Run 13 is signed off: one `make signoff` from a clean checkout of commit
+`5237676` ended in SIGNOFF PASS in both modes, and every project script
+passed on its layout. `runs/signoff.csv` holds its figures as the baseline
+of the record check.
 
 RTL freeze is declared at commit `73dc0ad`, the last change under `rtl/`.
 The die is 260.496 x 162.810 um with its core from (2.160, 1.350) to
@@ -96,16 +102,19 @@ The die is 260.496 x 162.810 um with its core from (2.160, 1.350) to
 From here on, an RTL change needs a reason from a report, a review finding
 or a failing test.
 
-Run 11 ended SIGNOFF FAIL on one real miss: 2.04% of static drop on VSS
-between two weight SRAMs, where an SRAM clock buffer and a leaf clock
-buffer end a short row in a 10 um channel. Its electrical and record
-checks failed only on pending rows that the run had cleared, which are
-removed. Its hold slack was +0.3 ps.
-
-Other open items:
+Open items and known weaknesses:
 
 * The cell count is about twice the plan's estimate, mostly in the eight
   lanes and the packet buffer, which made the die 1.19 times wider and taller.
-* Hold repair inserts about 8,800 buffers, over half of them on scan links.
+* Hold repair inserts about 11,000 buffers. In run 10, over half of the hold
+  buffers ended on scan inputs. Chains ordered by clock domain and tree leaf
+  were not tried.
+* `clk_core` insertion keeps 6.6 ps and hold 8.0 ps of margin.
 * The bench never toggles `scan_clk`. It checks that the block stands still
-  on a still `scan_clk` in scan mode, not that it runs on it.
+  on a still `scan_clk` in scan mode, not that it runs on it. Shift itself
+  is simulated on the routed netlist by `tests/scan_shift`.
+* On run 10 the flow's own final report read a worst drop of 14.9% with
+  vectorless activity, against sign-off's 1.91%. A grid analysis of that
+  layout put the worst nodes in the parser's CRC logic, whose XOR trees get
+  about ten times the die's mean power density from propagated activity.
+  Sign-off's figure uses the bench workload and the bump feed.
