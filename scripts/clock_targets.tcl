@@ -112,7 +112,14 @@ set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SPEF_$corner_key)]} {
   read_spef $::env(SPEF_$corner_key)
-  lappend lines "  parasitics from $::env(SPEF_$corner_key)"
+  # Named from the project root, so that the committed report does not
+  # depend on where the checkout lies
+  set spef_name $::env(SPEF_$corner_key)
+  set root_prefix "$project_root/"
+  if {[string first $root_prefix $spef_name] == 0} {
+    set spef_name [string range $spef_name [string length $root_prefix] end]
+  }
+  lappend lines "  parasitics from $spef_name"
 } elseif {[info exists ::env(RC_FILE)]} {
   source $::env(RC_FILE)
   estimate_parasitics -placement
