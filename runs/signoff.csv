@@ -1,15 +1,15 @@
 name,figure,value
 prc,bench_msps_per_beam,35.156
-prc,cell_area_um2,14732
+prc,cell_area_um2,14732.2
 prc,core_area_um2,41016.3
 prc,die_area_um2,42411.4
 prc,excepted_endpoints,12
 prc,exceptions,11
-prc,hold_slack_ns,0.007628
+prc,hold_slack_ns,0.007349
 prc,max_delays_ns,16.2223
 prc,period_ns,0.8889
-prc,power_mw,97.3463
-prc,setup_slack_ns,0.022149
+prc,power_mw,97.3507
+prc,setup_slack_ns,0.021204
 prc,synth_cells,105174
 prc,timed_endpoints,59482
-prc,wire_length_um,560705
+prc,wire_length_um,560785
