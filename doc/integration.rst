@@ -281,12 +281,12 @@ one flat level, so no share of its 2% goes to a lower level.
 
 The limit is met for the activity of the bench's sustained workload, which is
 the activity that sign-off uses. The table below compares sign-off's figures
-for run 16's layout with the flow's own grid analysis of the same layout
-(``make ir-flow``). Every analysis runs at TT and 0.7 V and adds the
+for the release layout (runs 16 and 17, byte-identical) with the flow's own
+grid analysis of the same layout (``make ir-flow``). Every analysis runs at TT and 0.7 V and adds the
 estimated SRAM power of the specification, section 7, to the macros' own.
 The power figures rest on typical-only SRAM models and are estimates.
 
-.. table:: Static drop per rail by feed and activity, run 16
+.. table:: Static drop per rail by feed and activity, runs 16 and 17
 
    ========= ============== ========== ========== ======== ======== ======================================================
    Analysis  Feed           Activity   Power (mW) VDD drop VSS drop Worst nodes
@@ -358,7 +358,7 @@ corner, and fails above 8 ps for any arc or 1 ps for the median. The
 writer keeps only the late delay to an output, so the model's early
 clock-to-output delay is later than flat timing by up to 28.3 ps in
 ``func`` (``m_axis_tvalid``) and 48.1 ps on ``scan_out`` in ``shift``, both
-at SS (``lib-check`` on run 16's layout). Hold at the
+at SS (``lib-check`` on the layout of runs 16 and 17). Hold at the
 slice's outputs is therefore optimistic in the model, and chip-level hold
 on those paths must be checked flat.
 

@@ -44,6 +44,7 @@ min 40 s, and both checks passed.
    ``14_hold_at_cause``        sign-off      17.1     0.0      0.2       0           0   14,978
    ``15_clean_checkout_slew``  sign-off      22.1     0.0      7.6       0           0   14,906
    ``16_release``              release       21.2     0.0      7.3       0           0   14,907
+   ``17_clean_release``        release       21.2     0.0      7.3       0           0   14,907
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands

@@ -17,14 +17,16 @@ The layout picture is written by the flow after routing.
 
 ## Targets
 
-The table below compares the specification's targets with run 16, the
-release run at commit `449f0a3` (record `runs/16_release.rst`). Sign-off
-figures come from its `signoff run --release`, clock figures from
-`scripts/clock_targets.tcl` on its extracted layout in the same
-`make signoff`. SRAM timing and power rest on typical-only models, so the
+The table below compares the specification's targets with run 17
+(record `runs/17_clean_release.rst`): `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `b36e37b`, and on
+the same build the release run `signoff run --release` at commit
+`138d9bb`, which adds only that run's record. Sign-off figures come from
+the release run, clock figures from `scripts/clock_targets.tcl` on the
+extracted layout in the same `make signoff`. SRAM timing and power rest on typical-only models, so the
 IR and power figures are estimates.
 
-| Target                                  | Limit               | Measured, run 16                        | Source                 |
+| Target                                  | Limit               | Measured, run 17                        | Source                 |
 |-----------------------------------------|---------------------|-----------------------------------------|------------------------|
 | Throughput per beam, two units          | at least 35.1 Msps  | 35.156 Msps                             | sign-off bench         |
 | Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.2 ps worst (func, SS)               | sign-off slack         |
@@ -101,12 +103,13 @@ placement with its checks, 98 s of early sign-off and the scan shift.
 
 ## Status
 
-The block is signed off and released as version 1.0 (below). Run 16's
-`signoff run --release` ended in SIGNOFF PASS with nothing open, every
-project script passed on the same layout, and `signoff/pending` holds no
+The block is signed off and released as version 1.0 (below). Run 17's
+`make signoff` from a clean checkout ended in SIGNOFF PASS with every
+project script passing, its `signoff run --release` on the same build
+ended in SIGNOFF PASS with nothing open, and `signoff/pending` holds no
 row. The hold buffers fell from 10,958 in run 13 to 1,374, and
 `clk_core`'s insertion delay keeps 70.2 ps of its limit instead of 6.6 ps
-(runs 14 to 16).
+(runs 14 to 17).
 
 RTL freeze is declared at commit `73dc0ad`, the last change under `rtl/`.
 The die is 260.496 x 162.810 um with its core from (2.160, 1.350) to
@@ -120,7 +123,7 @@ Open items and known weaknesses:
   the eight lanes and the packet buffer, which made the die 1.19 times wider
   and taller than planned.
 * The flow's own vectorless drop analysis with the bump feed reads
-  10.91% on run 15's layout, in the parser's CRC and status XOR trees, against
+  10.91% on the release layout, in the parser's CRC and status XOR trees, against
   sign-off's 1.91% on the bench workload. The limit is met for the bench
   activity only, and the vectorless figure is a known risk for chip
   integration (integration notes, section 7).
@@ -130,9 +133,10 @@ Open items and known weaknesses:
   `clk_q` need 2:1 and 4:1 multicycles at chip level, because every arc
   refers to the clock port.
 * The ECO stage's detailed routing sweeps the whole die even for a few
-  cells (about 20 minutes). Its check that stops on router violations was
-  not seen to fail, since the runs made to provoke it were stopped for
-  memory.
+  cells, and when a changed cell leaves a neighbour's pin without an access
+  point (DRT-1231) it routes the whole block again: 2,028 s of detailed
+  routing in run 17. Its stop on router violations was seen to fail once,
+  on a bad input (run 17's record, section 4).
 * The bench never toggles `scan_clk`. It checks that the block stands still
   on a still `scan_clk` in scan mode, not that it runs on it. Shift itself
   is simulated on the routed netlist by `tests/scan_shift`.
@@ -144,21 +148,21 @@ Version 1.0 of the slice is summarized below.
 | Item               | Value                                                                  |
 |--------------------|------------------------------------------------------------------------|
 | Version            | 1.0                                                                    |
-| Commit             | `449f0a3`                                                              |
-| Run                | 16, record `runs/16_release.rst`                                       |
-| Sign-off           | `signoff run signoff/prc.toml --release`: SIGNOFF PASS, 30 passed      |
-| Project scripts    | all passed in `make signoff` on the same build                         |
+| Commit             | `138d9bb` (the design and flow of `b36e37b` with run 17's record)       |
+| Run                | 17, record `runs/17_clean_release.rst`                        |
+| Build              | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `b36e37b`, 2 h 14 min |
+| Sign-off           | `signoff run signoff/prc.toml --release`: SIGNOFF PASS, 30 passed, nothing open |
+| Project scripts    | all passed in the same `make signoff`                                  |
 | Hand-off           | `make handoff`: GDS, LEF, Liberty and SDC (both modes, SS/TT/FF), netlist, SPEF, pin order, cross-ratio report |
 
-The layout of run 16 is the working build's. Up to `6_final.odb` its
-databases are byte-identical to those of run 15, a `make signoff` from a
-clean checkout of `8850c2f`, and the later commits change only the ECO
-stage, the views and the documents. The ECO stage run again in that clean
-build gave a byte-identical `7_eco.odb`, and `make handoff` there rebuilt
-every committed view byte for byte. `make signoff` ran at `1666354`, whose
-views it rebuilt, and stopped at its sign-off step, because `--release` and
-`--record` cannot share a run. `signoff run --release` then ran on its own
-at `449f0a3`, which adds only run 15's record as the baseline.
+Run 17's `make signoff` built the block from an empty build folder,
+ran the ECO stage and the hand-off, and ended in SIGNOFF PASS with every
+project script passing; its record became `runs/signoff.csv` at `138d9bb`.
+`make handoff` then ran on the same build, with nothing to remake, and
+`signoff run --release` followed on its own, because `--release` and
+`--record` cannot share a run. The run's databases from the hold stage to
+`7_eco.odb` are byte-identical to those of run 16, the earlier sign-off in
+the working build, and its views to the committed ones.
 
 Known weaknesses of the release, with their figures:
 
@@ -174,3 +178,5 @@ Known weaknesses of the release, with their figures:
   flat timing (`scan_out` in shift at SS).
 * The cell count is 105,174 against the statement of work's estimate of
   about 50,000.
+* On DRT-1231 the ECO stage routes the whole block again, 2,028 s of
+  detailed routing in run 17, where a local repair would do.
