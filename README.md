@@ -96,10 +96,11 @@ renews `runs/signoff.csv`. `make handoff` builds the hand-off views alone
 (integration notes, section 8).
 
 CI runs its function, unit and flow lanes side by side. A clean clone of
-the release documents' commit ran `.ci/run` with an empty HOME on a quiet
-machine in 823 s (11 passed, 0 failed), against 1,901 s for the former
-one-after-another script. The flow lane is the longest: 594 s to global
-placement with its checks, 98 s of early sign-off and the scan shift.
+commit `3d39606` (run 17's documents) ran `.ci/run` with an empty HOME on
+a quiet machine in 815 s (11 passed, 0 failed), against 1,901 s for the
+former one-after-another script. The flow lane is the longest: 609 s to
+global placement with its checks, 92 s of early sign-off and 114 s of scan
+shift.
 
 ## Status
 
