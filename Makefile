@@ -208,3 +208,4 @@ signoff: eco
 
 include flow/eco.mk
 include flow/handoff.mk
+include flow/eco1.mk

@@ -484,12 +484,39 @@ bits, little endian, wrapping at 2^16, and cleared by ``rst_q_n``.
    6-7    vector errors
    8-9    skipped frames
    10-11  resync frames
-   12     bit 0 active bank, bit 1 engine armed, bits 7:4 segment
+   12     bit 0 active bank, bit 1 engine armed, bit 2 shadow bank
+          written (from revision 1.1; 0 in 1.0), bit 3 zero,
+          bits 7:4 segment
    ====== ======================================================
 
 The counters are sampled when the request executes. A status packet is sent
 between two vectors, never inside one. A request that arrives while a status
-packet waits to be sent is merged with it.
+packet waits to be sent is merged with it, and gets that packet's sample: its
+counters and bits are those of the first request, even where a bank swap has
+applied between the two requests, so that bit 0 and bit 2 show the banks from
+before the swap.
+
+Bit 2, shadow bank written, tells chip firmware whether the bank that bit 0
+shows as shadow has been written since it became shadow. The firmware reads
+it before it swaps the banks.
+
+* It is set when a weight word of a weights command is written to the shadow
+  bank.
+* It is cleared whenever the active bank changes: when a swap applies (not
+  when the bank command executes, since ``rst_core_n`` can drop a swap that
+  has not applied), and when ``rst_core_n`` makes bank 0 active while bank 1
+  was active. It is also cleared by ``rst_q_n``.
+* A bank command without the swap bit, a swap that ``rst_core_n`` drops
+  before it applies, and ``rst_core_n`` while bank 0 is active leave it
+  unchanged. A packet dropped for a CRC error, a framing error or a foreign
+  destination changes nothing, and a weights command rejected as a command
+  error writes nothing, so it does not set the bit.
+* It is sampled with the counters. A weights command after the status
+  command in the same packet is not shown in that packet.
+
+The slice sees a change of the active bank up to one ``clk_q`` cycle after the
+change, and section 12 gives the outcome where a weight word and a change
+meet.
 
 11 Return link
 ==============
@@ -519,7 +546,18 @@ resource.
    segment command and block start             a command executed within one evaluation time before
                                                a block start may apply there or at the next block
                                                start, so the order is free
-   status request and a waiting status packet  merged into one packet
+   status request and a waiting status packet  merged into one packet, with the counters and bits
+                                               sampled for the first request
+   weight word and a change of the active      a word written in the ``clk_q`` cycle in which the
+   bank (shadow bank written, section 10.2)    slice sees the change sets the bit, since it lands
+                                               in the new shadow bank. A swap cannot meet a weight
+                                               word, because no command executes until the swap
+                                               has applied; only ``rst_core_n`` can. A word that
+                                               the parser issues in the ``clk_q`` cycle in which
+                                               ``rst_core_n`` changes the active bank, and that
+                                               lands in the new shadow bank, may leave the bit 0
+                                               if no later word follows: the bit can read 0 for a
+                                               written shadow bank, never 1 for one not written
    status packet and sample vectors            the packet goes between two vectors once the egress
                                                FIFO has room for its five beats beyond the room
                                                reserved for vectors

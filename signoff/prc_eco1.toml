@@ -1,0 +1,88 @@
+# ==============================================================================
+# prc_eco1.toml   Sign-off configuration of functional ECO 1 (release 1.1)
+# ==============================================================================
+
+# The same locked limits as release 1.0. The design file names the patched
+# RTL, bench and model, which make eco1-src writes under build/eco1/src.
+include = ["signoff/prc.limits.toml", "signoff/prc_power.toml"]
+design  = "eco/eco1/design.json"
+patience = 6
+
+[vars]
+layout = "build/eco1/results"
+start  = "build/prc/results"
+
+# files.synth is the patched RTL synthesised with release 1.0's script, so
+# that equiv holds the ECO's netlist to the new RTL
+[files]
+synth = "$layout/1_2_yosys.v"
+odb   = "$layout/8_eco1.odb"
+gds   = "$layout/8_eco1.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/prc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prc_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ------------------------------------------------------------------------------
+# What the ECO keeps of release 1.0
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$start/7_eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 is placed on release 1.0's routed database"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+# ------------------------------------------------------------------------------
+# Ports without a locked budget (as release 1.0)
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["slice_address*"]
+modes    = ["func"]
+input_ns = [0.100, 1.600]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "s_axis_*", "slice_address*", "m_axis_*", "rl_in_*", "rl_out_*", "div_sync"]
+modes     = ["shift"]
+input_ns  = [1.000, 4.000]
+output_ns = [0.000, 4.000]
+
+# ------------------------------------------------------------------------------
+# Scan and crossings (as release 1.0)
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan, the 16 chains are stitched after global placement, and the ECO's new flops join four chains of the shorter length"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_half_n", "rst_q_n"]
+modes  = ["func"]
+reason = "asynchronous domain resets from the chip, each into its own two-stage synchronizer"
