@@ -331,7 +331,9 @@ The GDS, the netlist and the SPEF are not committed.
    GDS        ``handoff-gds``   ``prc.gds``                           routed layout with the SRAMs' GDS merged
    LEF        ``lef``           ``prc.lef``                           outline, pins, obstructions on M1 to M7 and the M8
                                                                       straps, supply pins on the M9 straps
-   Liberty    ``lib``           ``prc_MODE_CORNER.lib``               timing model for ``func`` and ``shift`` at SS, TT, FF
+   Liberty    ``lib``           ``prc_MODE_CORNER.lib``               max timing model for ``func`` and ``shift`` at SS,
+                                                                      TT, FF
+                                ``prc_MODE_CORNER_min.lib``           min timing model of the same mode and corner
    Netlist    ``netlist``       ``prc.v``                             final netlist with the scan chains as routed
    SPEF       ``spef``          ``prc.spef``                          extraction of the routed layout (platform rules)
    SDC        ``sdc``           ``prc_MODE_CORNER.sdc``               constraints with the port delays as plain numbers
@@ -347,18 +349,65 @@ delays as numbers, one file for each mode and corner, and source nothing.
 ``sdc-check`` reads each file alone with the netlist and SPEF and finds
 every port slack equal to that of the project's constraints.
 
-Each Liberty model is written in an OpenROAD session of its own corner,
-from constraints without a driving cell on the clock port. Its arcs refer
-to the clock port (``clk_core`` in ``func``, ``scan_clk`` in ``shift``),
-because the divided clocks are made inside the slice. Ports that the slice
-times on ``clk_half`` or ``clk_q`` therefore need 2:1 and 4:1 multicycle
-constraints at chip level, with the phase of section 3. ``lib-check``
-compares every arc with flat timing of the netlist and SPEF at the same
-corner, and fails above 8 ps for any arc or 1 ps for the median. The
-writer keeps only the late delay to an output, so the model's early
-clock-to-output delay is later than flat timing by up to 28.3 ps in
-``func`` (``m_axis_tvalid``) and 48.1 ps on ``scan_out`` in ``shift``, both
-at SS (``lib-check`` on the layout of runs 16 and 17). Hold at the
-slice's outputs is therefore optimistic in the model, and chip-level hold
-on those paths must be checked flat.
+Each mode and corner has a max and a min Liberty model, both written in one
+OpenROAD session of that corner alone, from constraints without a driving
+cell on the clock port. Their arcs refer to the clock port (``clk_core`` in
+``func``, ``scan_clk`` in ``shift``), because the divided clocks are made
+inside the slice. Ports that the slice times on ``clk_half`` or ``clk_q``
+therefore need 2:1 and 4:1 multicycle constraints at chip level, with the
+phase of section 3.
 
+The chip reads both models of a corner, the max model for late analysis and
+the min model for early analysis. For ``func`` at SS:
+
+.. code-block:: tcl
+
+   read_liberty -max prc_func_ss.lib
+   read_liberty -min prc_func_ss_min.lib
+
+OpenSTA's ``write_timing_model`` gives every clock-to-output and
+input-to-output arc the late delay alone. The min model is therefore the
+written model with each of these delay tables moved by the early less the
+late arrival at the port, and each output transition table by the early
+less the late slew. Both are taken in the same session, with no load on the
+outputs, as the writer times them. The load dependence of a moved table
+stays that of the late path. Setup and hold arcs are the same in both
+models, because the writer already takes setup from late and hold from
+early analysis. Each input has its late load in the max model and its early
+load in the min model, and both models carry the range.
+
+``lib-check`` reads the two models as the chip does and compares every arc
+with flat timing of the netlist and SPEF at the same corner. Input setup and
+late clock-to-output are judged on the max model, input hold and early
+clock-to-output on the min model. It fails above 8 ps for any arc, or above
+1 ps for the median of the late or of the early arcs. Read as the min model,
+the max model fails it by 28.3 ps in ``func`` (``m_axis_tvalid``) and 48.1 ps
+in ``shift`` (``scan_out[6]``) at SS, in both cases with the model later
+than flat timing, which is optimistic for hold.
+
+The table below gives ``lib-check`` on the release 1.0 layout. Each
+difference is the model's slack less the flat slack, so a positive one is
+optimistic, for setup on a late arc and for hold on an early arc.
+
+.. table:: Timing models against flat timing (ps)
+
+   ===== ====== ========== ========== ========== ========== ================
+   Mode  Corner Late       Late       Early      Early      Early output,
+                worst      median     worst      median     worst and most
+                                                            optimistic
+   ===== ====== ========== ========== ========== ========== ================
+   func  SS     -4.701     0.089      +4.485     0.162      -2.867, -0.213
+   func  TT     -5.074     0.085      +4.890     0.056      -2.456, -0.172
+   func  FF     -4.432     0.089      +4.297     0.032      -2.693, -0.199
+   shift SS     -4.700     0.089      +4.485     0.165      -2.867, -0.042
+   shift TT     -5.073     0.088      +4.890     0.059      -2.457, -0.006
+   shift FF     -4.432     0.092      +4.297     0.036      -2.693, -0.032
+   ===== ====== ========== ========== ========== ========== ================
+
+The worst late arc is the setup of ``s_axis_tuser[7]``, and the worst early
+arc its hold, both from the lumped load of its 11.9 fF port net. Late
+clock-to-output is within 2.72 ps, with the model earlier than flat timing
+(``s_axis_tready``). No early arc to an output is later in the model than in
+flat timing. The largest difference is 2.87 ps (``s_axis_tready``, model
+earlier), which is pessimistic for hold, so chip-level hold at the slice's
+outputs can be read from the min model.

@@ -8,6 +8,9 @@ HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF     ?= $(BUILD)/handoff
 PIN_ORDER   ?= $(HANDOFF)/prc_pins.csv
 
+# The cross-ratio report of the database that the views come from
+HANDOFF_CROSS_RATIO ?= runs/cross_ratio.rst
+
 # views/prc.lef, views/prc_*.lib, views/prc_*.sdc and views/prc_pins.csv are
 # generated. They are the files that make handoff writes, copied by make
 # views from the release run, and are never edited by hand. GDS, netlist and
@@ -99,9 +102,11 @@ $(HANDOFF)/prc.lef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/lef.tcl
 # One session for each mode and corner. With several corners loaded, a
 # generated clock's latency mixes them, and the fast model would get the
 # slow clock-to-output delays. The port delays of the hand-off constraints
-# follow the tree delay of the corner, so each mode has a file a corner.
+# follow the tree delay of the corner, so each mode has a file a corner. The
+# session writes a max model and a min model, which the chip reads with
+# read_liberty -max and -min.
 sdc:       $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/prc_$(case).sdc)
-lib:       $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/prc_$(case).lib)
+lib:       $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/prc_$(case).lib $(HANDOFF)/prc_$(case)_min.lib)
 sdc-check: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/sdc_check_$(case).pass)
 lib-check: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/model_check_$(case).pass)
 
@@ -114,12 +119,14 @@ $(HANDOFF)/prc_%.sdc $(HANDOFF_WORK)/prc_%.ports: $(HANDOFF_ODB) $(HANDOFF)/prc.
 		OUTPUT=$(HANDOFF)/prc_$*.sdc PORTS=$(HANDOFF_WORK)/prc_$*.ports \
 		$(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/sdc.tcl)
 
-$(HANDOFF)/prc_%.lib: $(HANDOFF)/prc_%.sdc $(HANDOFF_WORK)/prc_%.ports $(HANDOFF_ODB) \
-		$(HANDOFF)/prc.spef $(HANDOFF_SCRIPTS)/model.tcl $(HANDOFF_SCRIPTS)/boundary.tcl
+# A request for prc_func_ss_min.lib matches both names of the rule, and
+# make takes the shorter stem, func_ss
+$(HANDOFF)/prc_%.lib $(HANDOFF)/prc_%_min.lib: $(HANDOFF)/prc_%.sdc $(HANDOFF_WORK)/prc_%.ports \
+		$(HANDOFF_ODB) $(HANDOFF)/prc.spef $(HANDOFF_SCRIPTS)/model.tcl $(HANDOFF_SCRIPTS)/boundary.tcl
 	$(call handoff_run,lib_$*,env ODB=$(HANDOFF_ODB) SPEF=$(HANDOFF)/prc.spef \
 		LIB_FILES="$(HANDOFF_LIBS_$(call handoff_corner,$*))" \
 		SDC=$(HANDOFF)/prc_$*.sdc PORTS=$(HANDOFF_WORK)/prc_$*.ports \
-		LIBRARY=prc_$* OUTPUT=$@ \
+		LIBRARY=prc_$* OUTPUT=$(HANDOFF)/prc_$*.lib MIN_OUTPUT=$(HANDOFF)/prc_$*_min.lib \
 		$(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/model.tcl)
 
 $(HANDOFF_WORK)/sdc_check_%.pass: $(HANDOFF)/prc_%.sdc $(HANDOFF_WORK)/prc_%.ports \
@@ -133,14 +140,16 @@ $(HANDOFF_WORK)/sdc_check_%.pass: $(HANDOFF)/prc_%.sdc $(HANDOFF_WORK)/prc_%.por
 	@grep '^sdc-check' $(HANDOFF_LOGS)/sdc_check_$*.log
 	@touch $@
 
-$(HANDOFF_WORK)/model_check_%.pass: $(HANDOFF)/prc_%.lib $(HANDOFF)/prc_%.sdc $(HANDOFF_WORK)/prc_%.ports \
+# Late arcs are compared on the max model and early arcs on the min model
+$(HANDOFF_WORK)/model_check_%.pass: $(HANDOFF)/prc_%.lib $(HANDOFF)/prc_%_min.lib \
+		$(HANDOFF)/prc_%.sdc $(HANDOFF_WORK)/prc_%.ports \
 		$(HANDOFF)/prc.v $(HANDOFF)/prc.spef $(HANDOFF_SCRIPTS)/model_check.tcl \
 		$(HANDOFF_SCRIPTS)/boundary.tcl
 	@rm -f $@
 	$(call handoff_run,model_check_$*,env NETLIST=$(HANDOFF)/prc.v SPEF=$(HANDOFF)/prc.spef \
 		LIB_FILES="$(HANDOFF_LIBS_$(call handoff_corner,$*))" \
 		SDC=$(HANDOFF)/prc_$*.sdc PORTS=$(HANDOFF_WORK)/prc_$*.ports \
-		MODEL=$(HANDOFF)/prc_$*.lib WORK=$(HANDOFF_WORK) \
+		MODEL=$(HANDOFF)/prc_$*.lib MIN_MODEL=$(HANDOFF)/prc_$*_min.lib WORK=$(HANDOFF_WORK) \
 		MODE=$(call handoff_mode,$*) CORNER=$(call handoff_upper,$(call handoff_corner,$*)) \
 		BOUND=$(HANDOFF_MODEL_BOUND) MEDIAN_BOUND=$(HANDOFF_MEDIAN_BOUND) \
 		$(STA_HANDOFF) $(HANDOFF_SCRIPTS)/model_check.tcl)
@@ -169,9 +178,9 @@ $(PIN_ORDER): $(HANDOFF_ODB) scripts/pin_order.tcl
 # The cross-ratio report is written by make cross-ratio and only copied here,
 # and the pin order by make pin-order
 $(HANDOFF)/cross_ratio.rst: FORCE
-	@test -f runs/cross_ratio.rst || { echo "runs/cross_ratio.rst is missing: run make cross-ratio"; exit 1; }
+	@test -f $(HANDOFF_CROSS_RATIO) || { echo "$(HANDOFF_CROSS_RATIO) is missing: run make cross-ratio"; exit 1; }
 	@mkdir -p $(HANDOFF)
-	cp runs/cross_ratio.rst $@
+	cp $(HANDOFF_CROSS_RATIO) $@
 
 FORCE:
 
@@ -183,4 +192,5 @@ FORCE:
 
 views: lef lib sdc lib-check sdc-check $(PIN_ORDER)
 	@mkdir -p views
-	cp $(HANDOFF)/prc.lef $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/prc_$(case).lib $(HANDOFF)/prc_$(case).sdc) $(PIN_ORDER) views/
+	cp $(HANDOFF)/prc.lef $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/prc_$(case).lib \
+		$(HANDOFF)/prc_$(case)_min.lib $(HANDOFF)/prc_$(case).sdc) $(PIN_ORDER) views/

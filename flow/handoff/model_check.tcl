@@ -2,10 +2,12 @@
 # model_check.tcl   Slice model against flat timing of the netlist
 # ==============================================================================
 
-# Run in sta with LIB_FILES, NETLIST, SPEF, SDC, PORTS, MODEL, MODE, CORNER,
-# BOUND, MEDIAN_BOUND and WORK, as flow/handoff.mk sets them. The netlist is
-# timed first. The script then runs itself again in a second sta, where the
-# model stands in a wrapper with the same ports, and compares the two there.
+# Run in sta with LIB_FILES, NETLIST, SPEF, SDC, PORTS, MODEL, MIN_MODEL,
+# MODE, CORNER, BOUND, MEDIAN_BOUND and WORK, as flow/handoff.mk sets them.
+# The netlist is timed first. The script then runs itself again in a second
+# sta, where the model stands in a wrapper with the same ports, read as the
+# chip reads it (MODEL with -max, MIN_MODEL with -min), and compares the two
+# there.
 
 source [file join [file dirname [info script]] boundary.tcl]
 set role [expr {[info exists ::env(MODEL_CHECK_ROLE)] ? $::env(MODEL_CHECK_ROLE) : "netlist"}]
@@ -50,7 +52,8 @@ if {$role eq "netlist"} {
   link_design prc
   read_spef $::env(SPEF)
 } else {
-  read_liberty $::env(MODEL)
+  read_liberty -max $::env(MODEL)
+  read_liberty -min $::env(MIN_MODEL)
   set wrapper [file join $::env(WORK) model_check_$case.v]
   write_wrapper $::env(NETLIST) $wrapper
   read_verilog $wrapper
@@ -133,9 +136,9 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   dict set measured $name [list [get_property $port direction] $values]
 }
 
-# The model's input-to-output arcs hold the late delay only, like its
-# clock-to-output arcs. Input hold is judged on the registers alone, with
-# the hold checks at the outputs moved out of reach.
+# Input hold is judged on the registers alone, with the hold checks at the
+# outputs moved out of reach. Paths from an input through to an output are
+# judged at the output.
 set_output_delay -min 1000000 -clock $clock [all_outputs]
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
@@ -164,13 +167,16 @@ set channel [open $flat_record]
 set flat [read $channel]
 close $channel
 
-# The model holds one delay to each output, the late one, so early paths to
-# the outputs are reported but not judged
+# Late arcs come from the max model and early arcs from the min model. The
+# difference is the model's slack less the flat slack, so a positive one is
+# optimistic for setup on a late arc and for hold on an early arc.
 set labels {{input setup} {input setup} {input hold} {input hold}
             {output late} {output late} {output early} {output early}}
-set judged {{input setup} {input hold} {output late}}
-set largest {}
-set differences {}
+set groups {late {{input setup} {output late}} early {{input hold} {output early}}}
+set check_of {{input setup} setup {output late} setup {input hold} hold {output early} hold}
+set worst {}
+set optimistic {}
+set differences {late {} early {}}
 set failures {}
 dict for {name entry} $flat {
   lassign $entry direction flat_values
@@ -187,13 +193,16 @@ dict for {name entry} $flat {
       }
       continue
     }
-    set difference [expr {abs($model_value - $flat_value)}]
-    if {![dict exists $largest $label] || $difference > [lindex [dict get $largest $label] 0]} {
-      dict set largest $label [list $difference $name]
+    set difference [expr {$model_value - $flat_value}]
+    if {![dict exists $worst $label] || abs($difference) > abs([lindex [dict get $worst $label] 0])} {
+      dict set worst $label [list $difference $name]
     }
-    if {$label ni $judged} continue
-    lappend differences $difference
-    if {$difference > $::env(BOUND)} {
+    if {![dict exists $optimistic $label] || $difference > [lindex [dict get $optimistic $label] 0]} {
+      dict set optimistic $label [list $difference $name]
+    }
+    set group [expr {$label in [dict get $groups late] ? "late" : "early"}]
+    dict lappend differences $group [expr {abs($difference)}]
+    if {abs($difference) > $::env(BOUND)} {
       lappend failures [format "%s %s: slack %.3f flat, %.3f with the model" $name $label $flat_value $model_value]
     }
   }
@@ -202,36 +211,58 @@ if {[dict size $measured] != [dict size $flat]} {
   lappend failures "[dict size $flat] ports timed flat, [dict size $measured] with the model"
 }
 
-# A lumped port load costs a few ps on a few long port nets. An error of
-# the whole model, such as a wrong corner or a driver on the clock port,
-# moves every arc, so the median is judged too.
-set arcs [llength $differences]
-set median 0.0
-if {$arcs} {
-  set median [lindex [lsort -real $differences] [expr {$arcs / 2}]]
-}
-if {$median > $::env(MEDIAN_BOUND)} {
-  lappend failures [format "median difference %.3f ps over %s ps" $median $::env(MEDIAN_BOUND)]
+# Which way the model errs, in words
+proc direction {label difference} {
+  set check [dict get $::check_of $label]
+  set verdict [expr {$difference > 0 ? "optimistic" : "pessimistic"}]
+  if {[string match output* $label]} {
+    set way [expr {($difference > 0) == ($check eq "hold") ? "later" : "earlier"}]
+    return "model $way than flat, $verdict for $check"
+  }
+  set way [expr {$difference > 0 ? "looser" : "tighter"}]
+  return "model check $way than flat, $verdict for $check"
 }
 
-set overall 0.0
-foreach label [concat $judged {{output early}}] {
-  if {![dict exists $largest $label]} continue
-  lassign [dict get $largest $label] difference name
-  puts [format "model-check %s %s: %-12s largest difference %7.3f ps at %s%s" \
-    $::env(MODE) $::env(CORNER) $label $difference $name [expr {$label in $judged ? "" : ", not judged"}]]
-  if {$label in $judged} {
-    set overall [expr {max($overall, $difference)}]
+set case "$::env(MODE) $::env(CORNER)"
+foreach label {{input setup} {output late} {input hold} {output early}} {
+  if {![dict exists $worst $label]} {
+    lappend failures "no $label arc compared"
+    continue
+  }
+  lassign [dict get $worst $label] difference name
+  lassign [dict get $optimistic $label] most_optimistic optimistic_name
+  puts [format "model-check %s: %-12s largest difference %7.3f ps at %s, %s; most optimistic %+.3f ps at %s" \
+    $case $label [expr {abs($difference)}] $name [direction $label $difference] \
+    $most_optimistic $optimistic_name]
+}
+
+# A lumped port load costs a few ps on a few long port nets. An error of
+# the whole model, such as a wrong corner or a driver on the clock port,
+# moves every arc, so the median is judged too, for the late and the early
+# arcs apart.
+set arcs 0
+dict for {group values} $differences {
+  set count [llength $values]
+  incr arcs $count
+  if {!$count} {
+    lappend failures "no $group arcs compared"
+    continue
+  }
+  set sorted [lsort -real $values]
+  set median [lindex $sorted [expr {$count / 2}]]
+  puts [format "model-check %s: %-5s arcs %4d, largest difference %7.3f ps, median %.3f ps" \
+    $case $group $count [lindex $sorted end] $median]
+  if {$median > $::env(MEDIAN_BOUND)} {
+    lappend failures [format "%s median difference %.3f ps over %s ps" $group $median $::env(MEDIAN_BOUND)]
   }
 }
-puts [format "model-check %s %s: %d arcs on %d ports (%d excepted), largest difference %.3f ps, median %.3f ps, bounds %s and %s ps" \
-  $::env(MODE) $::env(CORNER) $arcs [dict size $flat] [dict size $excepted] $overall $median \
-  $::env(BOUND) $::env(MEDIAN_BOUND)]
+puts [format "model-check %s: %d arcs on %d ports (%d excepted), bounds %s ps an arc and %s ps for the median" \
+  $case $arcs [dict size $flat] [dict size $excepted] $::env(BOUND) $::env(MEDIAN_BOUND)]
 foreach failure [lrange $failures 0 19] {
   puts "FAIL $failure"
 }
 if {[llength $failures] || !$arcs} {
-  puts "model-check $::env(MODE) $::env(CORNER): FAIL, [llength $failures] failures"
+  puts "model-check $case: FAIL, [llength $failures] failures"
   exit 1
 }
-puts "model-check $::env(MODE) $::env(CORNER): PASS"
+puts "model-check $case: PASS"

@@ -128,9 +128,8 @@ Open items and known weaknesses:
   sign-off's 1.91% on the bench workload. The limit is met for the bench
   activity only, and the vectorless figure is a known risk for chip
   integration (integration notes, section 7).
-* The Liberty models keep only the late delay to an output, so their early
-  clock-to-output is up to 48 ps later than flat timing. Chip-level hold
-  on the slice's outputs must be checked flat. Ports on `clk_half` and
+* The chip reads a max and a min Liberty model for each mode and corner
+  (`read_liberty -max`, `read_liberty -min`). Ports on `clk_half` and
   `clk_q` need 2:1 and 4:1 multicycles at chip level, because every arc
   refers to the clock port.
 * The ECO stage's detailed routing sweeps the whole die even for a few
@@ -154,7 +153,7 @@ Version 1.0 of the slice is summarized below.
 | Build              | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `b36e37b`, 2 h 14 min |
 | Sign-off           | `signoff run signoff/prc.toml --release`: SIGNOFF PASS, 30 passed, nothing open |
 | Project scripts    | all passed in the same `make signoff`                                  |
-| Hand-off           | `make handoff`: GDS, LEF, Liberty and SDC (both modes, SS/TT/FF), netlist, SPEF, pin order, cross-ratio report |
+| Hand-off           | `make handoff`: GDS, LEF, max and min Liberty and SDC (both modes, SS/TT/FF), netlist, SPEF, pin order, cross-ratio report |
 
 Run 17's `make signoff` built the block from an empty build folder,
 ran the ECO stage and the hand-off, and ended in SIGNOFF PASS with every
@@ -175,8 +174,10 @@ Known weaknesses of the release, with their figures:
   vectorless analysis reads 10.91% (integration notes, section 7).
 * SRAM timing, power and drop rest on typical-only models and are
   estimates.
-* The Liberty models' early clock-to-output is up to 48.1 ps later than
-  flat timing (`scan_out` in shift at SS).
+* Read alone, the max Liberty models' early clock-to-output is up to
+  48.1 ps later than flat timing (`scan_out` in shift at SS). The min
+  models beside them are never later, and at most 2.9 ps earlier
+  (integration notes, section 8).
 * The cell count is 105,174 against the statement of work's estimate of
   about 50,000.
 * On DRT-1231 the ECO stage routes the whole block again, 2,028 s of
