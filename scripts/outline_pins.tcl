@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Run in openroad. ODB is the floorplan database, with pins and macros placed
-# and no cell added by placement yet. PIN_ORDER names the committed pin
-# order, views/prc_pins.csv unless given.
+# and no cell added by placement yet, or a routed database with ROUTED=1.
+# PIN_ORDER names the committed pin order, views/prc_pins.csv unless given.
 
 set lines    {}
 set failures 0
@@ -35,14 +35,21 @@ lappend lines [format "  %-46s %14s %14s" item measured limit]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 row "die width to height" [format %.4f $ratio] "1.6 +- 1%" [expr {abs($ratio / 1.6 - 1.0) <= 0.01}]
 
-# Standard cells, taps and macros over the core
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+# Standard cells, taps and macros over the core. The starting utilization
+# is judged on the floorplan only: ROUTED=1 names a routed database, whose
+# fill covers the core.
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  lappend lines [format "  %-46s %14s %14s  %s" "core utilization, percent" "-" "52 +- 2" \
+    "not judged on a routed database"]
+} else {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+  row "core utilization, percent" [format %.2f $utilization] "52 +- 2" [expr {abs($utilization - 52.0) <= 2.0}]
 }
-set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-row "core utilization, percent" [format %.2f $utilization] "52 +- 2" [expr {abs($utilization - 52.0) <= 2.0}]
 
 # ------------------------------------------------------------------------------
 # Pin edges

@@ -37,10 +37,17 @@ name = "fakeram_256x64"
 # What the ECO keeps of release 1.0
 # ------------------------------------------------------------------------------
 
+# The ten gates are the muxes of the six egress slots' bit 130, whose cones
+# the ECO replaces, and the four flops are the ECO's new registers on the
+# q and half trees. Fill is taken out only under new cells.
 [frozen]
 start  = "$start/7_eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 is placed on release 1.0's routed database"
+except = ["_182495_", "_182497_", "_183332_", "_183333_", "_183899_",
+          "_184465_", "_184466_", "_185036_", "_185607_", "_185608_",
+          "u_egress.words_sample[130]$_DFF_P_", "u_parser.active_bank_seen$_DFF_P_",
+          "u_parser.shadow_written$_SDFF_PN0_", "u_parser.status_words[130]$_DFFE_PP_"]
+reason = "ECO 1 is placed on release 1.0's routed database: the removed gates are the old data inputs of the six egress slot registers of status bit 130, which the ECO's cones replace, and the added clock sinks are its four new scan flops"
 
 [[goal]]
 figure = "cells_moved"
@@ -86,3 +93,26 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_half_n", "rst_q_n"]
 modes  = ["func"]
 reason = "asynchronous domain resets from the chip, each into its own two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the ECO
+# ------------------------------------------------------------------------------
+
+# The ECO keeps release 1.0's outline, pins and pin order, so its LEF and pin
+# order are held to release 1.0's committed copies. Its models and
+# constraints are committed under views/eco1 by make eco1-views.
+[[rebuilt]]
+committed = "views/prc.lef"
+built     = "build/eco1/handoff/prc.lef"
+
+[[rebuilt]]
+committed = "views/prc_pins.csv"
+built     = "build/eco1/handoff/prc_pins.csv"
+
+[[rebuilt]]
+committed = "views/eco1/prc_*.lib"
+built     = "build/eco1/handoff/prc_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/prc_*.sdc"
+built     = "build/eco1/handoff/prc_*.sdc"

@@ -9,8 +9,9 @@ import re
 import sys
 
 # An ECO of some hundred cells changes each cut layer by far less than this
-# share. A DEF streamed without its via definitions loses most of them.
-TOLERANCE = 0.01
+# share. A DEF streamed without its via definitions loses most of them. A
+# caller may give another share as -rd tolerance.
+TOLERANCE = float(globals().get("tolerance") or 0.01)
 
 
 def cut_layers(path):

@@ -15,7 +15,8 @@ fail() {
 }
 
 # Design files in the order of the design description, then the kit models
-files=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+design=${DESIGN:-design.json}
+files=$(cd "$root" && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
   || fail "cannot read the file list"
 sources=()
 for file in $files; do

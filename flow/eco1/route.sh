@@ -1,0 +1,35 @@
+#!/bin/bash
+# ==============================================================================
+# route.sh   Rounds of the ECO route until no held wire blocks
+# ==============================================================================
+set -u
+nets=$1
+log=$2
+rounds=${ECO_ROUTE_ROUNDS:-4}
+blocking=${nets%.txt}_blocking.txt
+
+# The first round stops early: a held wire that blocks a pin shows within a
+# few iterations, and the next round routes its net too
+for round in $(seq 1 $rounds); do
+  iterations=$([ $round -eq 1 ] && echo ${ECO_FIRST_ROUND_ITERATIONS:-8} || echo $DETAILED_ROUTE_END_ITERATION)
+  BLOCKING_NETS=$blocking CHANGED_NETS=$nets DETAILED_ROUTE_END_ITERATION=$iterations \
+    openroad -python -no_splash -exit "$(dirname "$0")/route.py" > $log.$round 2>&1
+  status=$?
+  grep -v 'memory leak' $log.$round | grep '^ECO route' | sed "s/^/round $round: /"
+  if [ $status -eq 0 ]; then
+    cp $log.$round $log
+    CHANGED_NETS=$nets openroad -python -no_splash -exit "$(dirname "$0")/splice.py" > $log.splice 2>&1
+    status=$?
+    grep '^ECO splice' $log.splice
+    cat $log.splice >> $log
+    exit $status
+  fi
+  if [ $status -ne 3 ]; then
+    echo "ECO route: round $round failed, see $log.$round"
+    exit 1
+  fi
+  cat $blocking >> $nets
+  sort -u -o $nets $nets
+done
+echo "ECO route: held wires still block after $rounds rounds"
+exit 1

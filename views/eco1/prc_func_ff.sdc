@@ -1,0 +1,118 @@
+# ==============================================================================
+# prc_func_ff.sdc   Functional-mode constraints of the prc slice, FF
+# ==============================================================================
+
+# Written from prc_func.sdc by flow/handoff/sdc.tcl. The source counts each
+# port delay from the register nearest the mean arrival of its clock, which
+# /opt/signoff/sdc.tcl found on 8_eco1.odb with extracted parasitics at FF.
+# Here the delay of the rising edge from the clock's source to that register
+# is added to each input delay and taken off each output delay, late for -max
+# and early for -min. A divided clock's delay counts from its branch gate,
+# because the timer adds the delay up to the gate itself. Tree delays in ps:
+#
+#   clk_q     late  121.637  early  104.250  lanes[2].u_lane/fifo_slot[0][9]$_DFFE_PP_/CLK
+#   clk_half  late  125.530  early  107.168  lanes[5].u_lane/stage[4]$_SDFF_PN0_/CLK
+#   clk_core  late  179.229  early  152.150  units[0].u_unit/high_b[0][4]$_DFFE_PP_/CLK
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period 888.9 [get_ports clk_core]
+
+# The divided clocks are defined on the branch gates, whose enables pass every
+# second and every fourth clk_core pulse. Each keeps the clk_core high phase.
+create_generated_clock -name clk_half \
+  -source [get_ports clk_core] -master_clock clk_core -edges {1 2 5} \
+  [get_pins u_clock_reset/u_half_gate/u_cell/GCLK]
+create_generated_clock -name clk_q \
+  -source [get_ports clk_core] -master_clock clk_core -edges {1 2 9} \
+  [get_pins u_clock_reset/u_q_gate/u_cell/GCLK]
+
+# The tree is built
+set_propagated_clock [all_clocks]
+
+set_clock_uncertainty -setup 27  [get_clocks clk_core]
+set_clock_uncertainty -setup 53  [get_clocks clk_half]
+set_clock_uncertainty -setup 107 [get_clocks clk_q]
+set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_half clk_q}]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# scan_mode selects clk_core at the clock root
+set_case_analysis 0 [get_ports scan_mode]
+
+# Scan inputs are held low by the test controller outside shift
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Sign-off holds scan_en low. The layout flow leaves it free, so that every
+# clock passes the branch gates' test enable and the shift paths get hold
+# repair.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Boundary
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Ingress, clk_q
+# ------------------------------------------------------------------------------
+
+set_input_delay  -clock clk_q -max 1721.637  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 204.250   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1478.363  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -104.250  [get_ports s_axis_tready]
+
+# ------------------------------------------------------------------------------
+# Egress and return link, clk_half
+# ------------------------------------------------------------------------------
+
+set_output_delay -clock clk_half -max 584.470   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -107.168  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 835.530   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 107.168   [get_ports m_axis_tready]
+
+set_input_delay  -clock clk_half -max 1015.530  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 107.168   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 764.470   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -107.168  [get_ports {rl_out_data[*] rl_out_valid}]
+
+# ------------------------------------------------------------------------------
+# Divider phase, clk_core
+# ------------------------------------------------------------------------------
+
+set_input_delay -clock clk_core -max 629.229   [get_ports div_sync]
+set_input_delay -clock clk_core -min 152.150   [get_ports div_sync]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Each reset is asserted asynchronously by the chip and enters a two-stage
+# synchronizer on its own clock. The wire to the first stage is bounded to one
+# period of that clock, and hold is not checked on an asynchronous input.
+set_max_delay 888.9  -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 1777.8 -ignore_clock_latency -from [get_ports rst_half_n]
+set_max_delay 3555.6 -ignore_clock_latency -from [get_ports rst_q_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_half_n rst_q_n}]
+
