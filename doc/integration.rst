@@ -411,3 +411,42 @@ clock-to-output is within 2.72 ps, with the model earlier than flat timing
 flat timing. The largest difference is 2.87 ps (``s_axis_tready``, model
 earlier), which is pessimistic for hold, so chip-level hold at the slice's
 outputs can be read from the min model.
+
+9 Revision 1.1
+==============
+
+Revision 1.1 adds the shadow bank written bit to the status packet (byte 12,
+bit 2, interface specification, section 10.2). Chip firmware reads it
+before it swaps the weight banks: it is 1 once a weight word has been
+written to the bank that is now shadow, and a swap, ``rst_q_n``, or
+``rst_core_n`` with bank 1 active clears it. In revision 1.0 the bit is 0.
+Nothing else on the pins changes.
+
+The change was made as a functional ECO on the routed database of revision
+1.0, so the outline, the pins, the pin order, the supply grid and every
+cell of 1.0 keep their places. The LEF and the pin order of 1.1 are
+therefore those of 1.0, and sign-off holds the ECO's own LEF and pin order
+to the committed copies of 1.0. The ECO's routes and repair buffers move
+some arrivals inside the slice, so 1.1 has timing models and constraints of
+its own.
+
+.. table:: Views of revision 1.1
+
+   ========== ======================================= ===================================================
+   View       File                                    Source
+   ========== ======================================= ===================================================
+   LEF        ``views/prc.lef``                       unchanged from 1.0
+   Pin order  ``views/prc_pins.csv``                  unchanged from 1.0
+   Liberty    ``views/eco1/prc_MODE_CORNER.lib``       max model of the ECO database
+              ``views/eco1/prc_MODE_CORNER_min.lib``   min model of the ECO database
+   SDC        ``views/eco1/prc_MODE_CORNER.sdc``       constraints with port delays of the ECO database
+   GDS        ``make eco1-handoff``                    ``build/eco1/handoff/prc.gds``, not committed
+   Netlist    ``make eco1-handoff``                    ``build/eco1/handoff/prc.v``, not committed
+   SPEF       ``make eco1-handoff``                    ``build/eco1/handoff/prc.spef``, not committed
+   ========== ======================================= ===================================================
+
+The models of 1.1 are written and checked exactly as those of 1.0 (section
+8), and the chip reads them the same way. Four new scan flops join four of
+the scan chains, so chains 2, 3, 7 and 8 hold one flop more than in 1.0 and
+every chain holds 894 or 895 flops. A chip that loads scan patterns must
+use the 1.1 netlist.

@@ -88,11 +88,17 @@ ECO1_ENV = \
 .PHONY: eco1
 
 # The stage's run time goes to its log
-eco1: $(ECO1_RESULTS)/1_2_yosys.v
+eco1: $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys_named.v
 	@mkdir -p $(ECO1_LOGS)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(ECO1_GDS) $(ECO1_SPEF) || exit 1; \
 	echo "ECO 1: $$(( $$(date +%s) - start )) s from the released database to GDS" | tee $(ECO1_LOGS)/eco1_time.log
+
+# Sign-off matches registers by name: the reference netlist's unnamed
+# registers take their released partners' names
+$(ECO1_RESULTS)/1_2_yosys_named.v: $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_SCRIPTS)/register_names.py
+	python3 $(ECO1_SCRIPTS)/register_names.py $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v $@ \
+		> $(ECO1_LOGS)/1_3_register_names.log
 
 $(ECO1_WORK)/database_cells.txt: $(ECO1_START) $(ECO1_SCRIPTS)/database_cells.py
 	@mkdir -p $(ECO1_WORK) $(ECO1_LOGS)

@@ -13,9 +13,11 @@ layout = "build/eco1/results"
 start  = "build/prc/results"
 
 # files.synth is the patched RTL synthesised with release 1.0's script, so
-# that equiv holds the ECO's netlist to the new RTL
+# that equiv holds the ECO's netlist to the new RTL. Its twelve registers
+# that synthesis leaves unnamed carry the released names
+# (flow/eco1/register_names.py), since equiv pairs registers by name.
 [files]
-synth = "$layout/1_2_yosys.v"
+synth = "$layout/1_2_yosys_named.v"
 odb   = "$layout/8_eco1.odb"
 gds   = "$layout/8_eco1.gds"
 

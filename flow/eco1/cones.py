@@ -365,7 +365,7 @@ def main():
             netlist.rename(name, alias)
 
     simulator = Simulator(functions)
-    state_groups = one_hot_states(released, simulator.leaves)
+    state_groups = {}
     simulator.run(released)
     simulator.run(reference)
     prover = Prover(functions, work, state_groups)
@@ -563,7 +563,7 @@ def write_difference(out, prefix, register, pin, support, cube_list, sources, te
     if key in terms_written:
         write_xor(out, prefix, register, pin, terms_written[key])
         return
-    if not cube_list or len(cube_list) > 5 or any(not cube or len(cube) > 5 for cube in cube_list):
+    if not cube_list or len(cube_list) > 5 or any(not cube for cube in cube_list):
         raise SystemExit(f"cones.py: the difference at {register} needs {cube_list}")
     inverted = {}
     terms = []
@@ -580,6 +580,16 @@ def write_difference(out, prefix, register, pin, support, cube_list, sources, te
                 out.write(f"eco_drive {{{gate}}} Y {{{gate}_y}}\n")
                 inverted[index] = f"new {{{gate}_y}}"
             literals.append(inverted[index])
+        # A cube of more than five literals takes an AND4 of its first four
+        part = 0
+        while len(literals) > 5:
+            gate = f"{prefix}_cube_{cube_index}_part_{part}"
+            out.write(f"eco_gate {{{gate}}} {AND_GATES[4]}\n")
+            for literal_pin, literal in zip(PINS, literals[:4]):
+                out.write(f"eco_load {{{gate}}} {literal_pin} {literal}\n")
+            out.write(f"eco_drive {{{gate}}} Y {{{gate}_y}}\n")
+            literals = [f"new {{{gate}_y}}"] + literals[4:]
+            part += 1
         if len(literals) == 1:
             terms.append(literals[0])
             continue

@@ -238,21 +238,29 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Scan chains, traced from the scan inputs through hold buffers
+# Scan chains, traced from the scan inputs through hold buffers. Each link
+# keeps the pin of its first hop: the next flop's SI, or the input of the
+# first buffer towards it.
 proc next_flops {net} {
   set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set current [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
+  set pending {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pending [list $iterm $iterm]
+    }
+  }
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] iterm first
+    set pending [lrange $pending 1 end]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list $inst $first]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pending [list $load $first]
+        }
       }
     }
   }
@@ -260,6 +268,7 @@ proc next_flops {net} {
 }
 
 set chains {}
+set first_hops {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set flops {}
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -269,7 +278,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {[llength $next] > 1} {
       error "ECO: chain $chain forks after [llength $flops] flops"
     }
-    set flop [lindex $next 0]
+    lassign [lindex $next 0] flop first
+    if {[llength $flops] > 0} {
+      dict set first_hops [lindex $flops end] $first
+    }
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
@@ -278,10 +290,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set shortest [tcl::mathfunc::min {*}[lmap flops $chains {llength $flops}]]
 
-# Each new flop joins its own chain of the shorter length, after the flop of
-# its clock domain nearest to it on that chain, so that the chains stay
-# within one flop of each other
-set used_chains {}
+# Each new flop joins its own chain of the shorter length, so that the
+# chains stay within one flop of each other. It goes into the link that it
+# lengthens least. The chains run through the domains by location, so a
+# short chain may pass a new flop only in another domain: a link into
+# another domain counts 15 um more, since shift then crosses between the
+# branches.
+set penalty [expr {15 * [$block getDbUnitsPerMicron]}]
+set clock_sources {}
+set options {}
 foreach inst $new_flops {
   set sibling [dict get $clock_siblings [$inst getName]]
   set domain [clock_domain $sibling]
@@ -299,47 +316,65 @@ foreach inst $new_flops {
     }
   }
   connect $inst CLK [[$best findITerm CLK] getNet]
+  dict set clock_sources $inst $best
 
-  # Chain: the link that the new flop lengthens least. The chains run
-  # through the domains by location, so a short chain may pass the new flop
-  # only in another domain. A link into another domain counts 15 um more,
-  # since shift then crosses between the branches.
-  set penalty [expr {15 * [$block getDbUnitsPerMicron]}]
-  set best_chain -1
-  set best_flop ""
-  set best_cost 1e12
+  # Best link on each chain of the shorter length
   for {set chain 0} {$chain < 16} {incr chain} {
     set flops [lindex $chains $chain]
-    if {[llength $flops] != $shortest || [lsearch $used_chains $chain] >= 0} continue
+    if {[llength $flops] != $shortest} continue
+    set best_cost 1e18
+    set best_flop ""
     for {set index 0} {$index < [llength $flops] - 1} {incr index} {
       set flop [lindex $flops $index]
       set following [lindex $flops [expr {$index + 1}]]
-      set d [expr {[distance $inst $flop] + [distance $inst $following] - [distance $flop $following]}]
+      set hop [[dict get $first_hops $flop] getInst]
+      set d [expr {[distance $inst $flop] + [distance $inst $hop] - [distance $flop $hop]}]
       if {$d >= $best_cost} continue
       if {[clock_domain $flop] ne $domain || [clock_domain $following] ne $domain} {
         set d [expr {$d + $penalty}]
         if {$d >= $best_cost} continue
       }
-      set best_chain $chain
-      set best_flop $flop
       set best_cost $d
+      set best_flop $flop
+    }
+    dict set options $inst $chain [list $best_cost $best_flop]
+  }
+}
+
+# The chains go to the new flops in the assignment of least total cost
+proc assign {flops used} {
+  if {[llength $flops] == 0} {
+    return [list 0 {}]
+  }
+  set inst [lindex $flops 0]
+  set best [list 1e18 {}]
+  dict for {chain option} [dict get $::options $inst] {
+    if {$chain in $used} continue
+    lassign [assign [lrange $flops 1 end] [concat $used $chain]] rest_cost rest
+    set cost [expr {[lindex $option 0] + $rest_cost}]
+    if {$cost < [lindex $best 0]} {
+      set best [list $cost [concat [list $chain] $rest]]
     }
   }
-  set best_distance [expr {[distance $inst $best_flop] + [distance $inst [lindex [lindex $chains $best_chain] \
-    [expr {[lsearch -exact [lindex $chains $best_chain] $best_flop] + 1}]]] - [distance $best_flop [lindex [lindex $chains $best_chain] \
-    [expr {[lsearch -exact [lindex $chains $best_chain] $best_flop] + 1}]]]}]
-  if {$best_chain < 0} {
-    error "ECO: no chain of length $shortest left for [$inst getName]"
-  }
-  lappend used_chains $best_chain
-  set flops [lindex $chains $best_chain]
-  set following [lindex $flops [expr {[lsearch -exact $flops $best_flop] + 1}]]
-  connect $inst SI [[$following findITerm SI] getNet]
-  connect $following SI [[$inst findITerm QN] getNet]
+  return $best
+}
+lassign [assign $new_flops {}] total assignment
+if {[llength $assignment] != [llength $new_flops]} {
+  error "ECO: [llength $new_flops] new flops and fewer free chains of length $shortest"
+}
+
+# The new flop goes in right after the flop of its link, ahead of any
+# buffers that carry the link, so that they keep driving its long part
+foreach inst $new_flops chain $assignment {
+  set best_flop [lindex [dict get $options $inst $chain] 1]
+  set hop [dict get $first_hops $best_flop]
+  set added [expr {[distance $inst $best_flop] + [distance $inst [$hop getInst]] - [distance $best_flop [$hop getInst]]}]
+  connect $inst SI [[$best_flop findITerm QN] getNet]
+  connect [$hop getInst] [[$hop getMTerm] getName] [[$inst findITerm QN] getNet]
   connect $inst SE [[$best_flop findITerm SE] getNet]
-  utl::report [format "ECO: %s (%s) on chain %d after %s (%s), %.1f um longer, clocked with %s" [$inst getName] $domain \
-    $best_chain [$best_flop getName] [clock_domain $best_flop] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] \
-    [$best getName]]
+  utl::report [format "ECO: %s on chain %d after %s (%s), %.1f um longer, clocked with %s" [$inst getName] $chain \
+    [$best_flop getName] [clock_domain $best_flop] [expr {double($added) / [$block getDbUnitsPerMicron]}] \
+    [[dict get $clock_sources $inst] getName]]
 }
 
 # ------------------------------------------------------------------------------

@@ -94,7 +94,9 @@ if {$step eq "hold"} {
     set drivers {}
     foreach line [split $violators \n] {
       if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      set separator [string last / $name]
+      set inst_name [string map {/ \\/ [ \\[ ] \\]} [string range $name 0 [expr {$separator - 1}]]]
+      set pin [get_pins -quiet "$inst_name/[string range $name [expr {$separator + 1}] end]"]
       if {[llength $pin] != 1} {
         utl::report "ECO: slew or capacitance miss at $name, which is no instance pin"
         continue
@@ -105,7 +107,28 @@ if {$step eq "hold"} {
     }
     dict for {name inst} $drivers {
       if {![dict exists $eco_cells $name]} {
-        utl::report "ECO: slew or capacitance miss on a net of $name, which the ECO keeps"
+        # A released driver keeps its size: the ECO cells that it drives get
+        # a buffer beside it, which takes their wire off its net
+        set loads {}
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [dict exists $eco_cells [[$load getInst] getName]]} {
+              lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+          }
+        }
+        if {[llength $loads] == 0} {
+          utl::report "ECO: slew or capacitance miss on a net of $name, which the ECO keeps"
+          continue
+        }
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R \
+          -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+          -buffer_name eco1_slew_buffer -net_name eco1_slew_net
+        utl::report "ECO: a buffer beside $name for [llength $loads] pins of the ECO"
+        set resized 1
         continue
       }
       set master [[$inst getMaster] getName]
@@ -174,7 +197,7 @@ if {[llength $changed] > 0} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set nets [$net getName] $net
     }
   }

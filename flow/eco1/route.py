@@ -50,6 +50,62 @@ for name in changed_names:
         sys.exit(f"ECO route: net {name} is not in {input_odb}")
     changed[name] = net
 
+# Every wire shape of the block, by net. A net whose wire crosses a new cell
+# on a layer that the cell itself uses (M1, and M2 and V1 in the flops)
+# would short with it, so it is routed again with the changed nets.
+new_cells = []
+for line in open(os.environ["CELL_LIST"]):
+    fields = line.rstrip("\n").split("\t")
+    if fields[0] == "added":
+        inst = block.findInst(fields[1])
+        if inst is None or inst.getMaster().getName().startswith(("FILLER", "DECAP")):
+            continue
+        layers = {box.getTechLayer().getName() for box in inst.getMaster().getObstructions()}
+        for mterm in inst.getMaster().getMTerms():
+            for mpin in mterm.getMPins():
+                layers |= {box.getTechLayer().getName() for box in mpin.getGeometry()}
+        new_cells.append((inst.getBBox(), layers))
+
+
+def crosses(box, layers):
+    return any(box.xMin() < b.xMax() and b.xMin() < box.xMax() and box.yMin() < b.yMax() and b.yMin() < box.yMax()
+               and layers & cell_layers for b, cell_layers in new_cells)
+
+
+since = time.time()
+net_shapes = {}
+crossing = []
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    shapes = []
+    found = False
+    iterator = odb.dbWirePathItr()
+    iterator.begin(net.getWire())
+    path = odb.dbWirePath()
+    while iterator.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while iterator.getNextShape(shape):
+            box = shape.shape.getBox()
+            if shape.shape.isVia():
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                shapes.append((box, (via, shape.point.x(), shape.point.y())))
+            else:
+                layers = {shape.shape.getTechLayer().getName()}
+                shapes.append((box, (shape.shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            if not found and crosses(box, layers):
+                found = True
+            shape = odb.dbWirePathShape()
+    net_shapes[net.getName()] = shapes
+    if found and net.getName() not in changed:
+        crossing.append(net.getName())
+for name in crossing:
+    changed[name] = block.findNet(name)
+with open(os.environ["CHANGED_NETS"], "a") as out:
+    out.write("".join(f"{name}\n" for name in crossing))
+report(f"{len(crossing)} nets with wires over new cells are routed again: {' '.join(crossing)} ({elapsed(since)})")
+
 for net in changed.values():
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
@@ -87,15 +143,6 @@ def inside(box):
     return False
 
 
-def near(net):
-    """Whether the net's pins lie within a few microns of the neighbourhood"""
-    box = net.getTermBBox()
-    if box.xMin() > box.xMax():
-        return True
-    grown = odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-    return inside(grown)
-
-
 largest = sorted(windows, key=lambda w: (w[2] - w[0]) * (w[3] - w[1]))[-5:]
 for x1, y1, x2, y2 in largest:
     report(f"window {(x2 - x1) / dbu:.1f} x {(y2 - y1) / dbu:.1f} um at {x1 / dbu:.1f} {y1 / dbu:.1f}")
@@ -114,6 +161,7 @@ for inst in list(block.getInsts()):
         odb.dbInst_destroy(inst)
 report(f"{kept} cells kept in the neighbourhood ({elapsed(since)})")
 
+# Every other net with a wire shape in the neighbourhood is held there
 since = time.time()
 held = 0
 held_shapes = 0
@@ -121,30 +169,13 @@ removed = 0
 for net in list(block.getNets()):
     if net.getName() in changed or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
-    wire = net.getWire()
-    shapes = []
-    if wire is not None and near(net):
-        iterator = odb.dbWirePathItr()
-        iterator.begin(wire)
-        path = odb.dbWirePath()
-        while iterator.getNextPath(path):
-            shape = odb.dbWirePathShape()
-            while iterator.getNextShape(shape):
-                box = shape.shape.getBox()
-                if not inside(box):
-                    continue
-                if shape.shape.isVia():
-                    via = shape.shape.getTechVia() or shape.shape.getVia()
-                    shapes.append((via, shape.point.x(), shape.point.y()))
-                else:
-                    shapes.append((shape.shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-                shape = odb.dbWirePathShape()
+    shapes = [shape for box, shape in net_shapes.get(net.getName(), []) if inside(box)]
     if not shapes:
         net.setDoNotTouch(False)
         odb.dbNet_destroy(net)
         removed += 1
         continue
-    odb.dbWire_destroy(wire)
+    odb.dbWire_destroy(net.getWire())
     net.clearGuides()
     net.setSpecial()
     swire = odb.dbSWire_create(net, "ROUTED")

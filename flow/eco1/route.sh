@@ -5,7 +5,7 @@
 set -u
 nets=$1
 log=$2
-rounds=${ECO_ROUTE_ROUNDS:-4}
+rounds=${ECO_ROUTE_ROUNDS:-6}
 blocking=${nets%.txt}_blocking.txt
 
 # The first round stops early: a held wire that blocks a pin shows within a
@@ -18,13 +18,23 @@ for round in $(seq 1 $rounds); do
   grep -v 'memory leak' $log.$round | grep '^ECO route' | sed "s/^/round $round: /"
   if [ $status -eq 0 ]; then
     cp $log.$round $log
-    CHANGED_NETS=$nets openroad -python -no_splash -exit "$(dirname "$0")/splice.py" > $log.splice 2>&1
-    status=$?
+    CHANGED_NETS=$nets openroad -python -no_splash -exit "$(dirname "$0")/splice.py" > $log.splice 2>&1 \
+      || { echo "ECO route: the splice failed, see $log.splice"; exit 1; }
     grep '^ECO splice' $log.splice
     cat $log.splice >> $log
-    exit $status
-  fi
-  if [ $status -ne 3 ]; then
+
+    # The router's checks on the spliced database
+    CHANGED_NETS=$nets BLOCKING_NETS=$blocking CHECK_REPORT=${log%.log}_check.rpt \
+      openroad -exit -no_init -log $log.check "$(dirname "$0")/check.tcl" > /dev/null 2>&1
+    status=$?
+    grep '^ECO check' $log.check | sed "s/^/round $round: /"
+    cat $log.check >> $log
+    [ $status -eq 0 ] && exit 0
+    if [ $status -ne 3 ]; then
+      echo "ECO route: the check failed or found violations among the ECO's nets alone, see $log.check"
+      exit 1
+    fi
+  elif [ $status -ne 3 ]; then
     echo "ECO route: round $round failed, see $log.$round"
     exit 1
   fi
