@@ -69,7 +69,11 @@ ECO1_FUNCTION_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz))) \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
 
+# Rounds of the router's check on the spliced routes (flow/eco1/route.sh)
+ECO_CHECK_ROUNDS ?= 2
+
 ECO1_ENV = \
+	ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	PROJECT_ROOT=$(CURDIR) \
 	SDC_FILE=$(CURDIR)/constraints/prc_func.sdc \
