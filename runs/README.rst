@@ -45,6 +45,8 @@ min 40 s, and both checks passed.
    ``15_clean_checkout_slew``  sign-off      22.1     0.0      7.6       0           0   14,906
    ``16_release``              release       21.2     0.0      7.3       0           0   14,907
    ``17_clean_release``        release       21.2     0.0      7.3       0           0   14,907
+   ``18_eco1`` (1.0 rebuilt)   release       21.2     0.0      7.3       0           0   14,907
+   ``18_eco1`` (ECO 1)         ECO GDS       21.4     0.0      4.9       0           123 n/a
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands
@@ -82,6 +84,9 @@ under ``build/prc/results``. A stage reruns only when its inputs have changed.
    ``place-report``   ``build/prc/reports/place_report.log``: worst paths by clock group
    ``early``          ``signoff run --early`` on the placed database
    ``signoff``        the whole chain, ``signoff run`` and every project script, below
+   ``eco1``           ECO 1 from ``7_eco.odb`` to ``build/eco1/results/8_eco1.odb`` and GDS
+   ``eco1-signoff``   ``eco1``, the ECO's sign-off and the project scripts on its database
+   ``eco1-views``     copies the ECO's Liberty and SDC into ``views/eco1``
    ================== ==================================================================
 
 3 Files written by runs
@@ -103,4 +108,7 @@ figures, recorded from its clean checkout.
    ``cross_ratio.rst``           ``scripts/cross_ratio.tcl``
    ``clock_targets_*.txt``       ``scripts/clock_targets.tcl``, one mode and corner a file
    ``../views/*``                ``make views``: the hand-off LEF, Liberty, SDC and pin order
+   ``eco1/cross_ratio.rst``      ``scripts/cross_ratio.tcl`` on the ECO database (run 18)
+   ``eco1/clock_targets_*.txt``  ``scripts/clock_targets.tcl`` on the ECO database (run 18)
+   ``../views/eco1/*``           ``make eco1-views``: the ECO's Liberty and SDC (run 18)
    ============================= ==============================================================

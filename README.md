@@ -10,6 +10,8 @@ Doppler shift and path delay, and precodes them into eight feeds with an 8x8
 complex weight matrix, at 35.16 Msps per beam. It is built flat in ASAP7 with
 a 1,125 MHz main clock, on-block 2:1 and 4:1 dividers, 105,174 cells after
 synthesis (the statement of work estimated about 50,000) and 18 SRAM macros.
+Revision 1.1 adds a status bit (shadow bank written) as a functional ECO on
+the routed layout of revision 1.0.
 
 ![Layout of prc](runs/layout.png)
 
@@ -51,6 +53,26 @@ IR and power figures are estimates.
 | Control outputs known after reset       | none unknown        | pass                                    | tests/reset_x          |
 | Hand-off models against flat timing     | within 8 ps an arc  | 5.1 ps worst                            | lib-check              |
 
+Revision 1.1 (run 18, `make eco1-signoff SIGNOFF_FLAGS=--record`, record
+`runs/18_eco1.rst`) gives the figures below on the ECO database. It is not
+signed off (section Status).
+
+| Target                                  | Limit               | Measured, run 18 (1.1)                  | Source                 |
+|-----------------------------------------|---------------------|-----------------------------------------|------------------------|
+| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.4 ps worst (SS)                     | sign-off slack         |
+| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +4.9 ps worst (FF)                      | sign-off slack         |
+| Skew within each clock, func            | at most 80 ps       | 29.7 / 45.9 / 35.4 ps (core/half/q, SS) | clock_targets          |
+| Insertion delay, `clk_core`             | at most 350 ps      | 279.2 ps (SS)                           | clock_targets          |
+| Cells moved, ECO                        | 0                   | 0                                       | sign-off frozen        |
+| Nets routed again, ECO                  | at most 1,000       | 188                                     | sign-off frozen        |
+| Cells added and removed, ECO            | recorded            | 48 added, 10 removed                    | sign-off frozen        |
+| ECO stage run time                      | none stated         | 1,854 s (`make eco1`)                   | ECO log                |
+| Equivalence with the patched RTL        | every register      | 4 of 14,317 registers differ (open)     | sign-off equiv         |
+| DRC, routing                            | clean               | 28 deck errors, 95 router markers (open)| sign-off drc, routing  |
+| LVS                                     | clean               | pass                                    | sign-off lvs           |
+| Scan shift through 16 chains            | every chain         | pass, 894 to 895 flops a chain          | tests/scan_shift       |
+| Hand-off models against flat timing     | within 8 ps an arc  | pass, late and early arcs               | lib-check              |
+
 The static drop maps of the run are `runs/ir_map_vss.png` and
 `runs/ir_map_vdd.png`, drawn by `scripts/ir_map.py` from the sign-off
 voltage reports.
@@ -88,19 +110,26 @@ signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants
 
 `bash .ci/run` runs it with the unit tests, the four-state reset check, the
 one-unit build, the flow through global placement with its checks, the early
-sign-off and the scan shift of the placed netlist, in three lanes side by
-side. `make signoff` rebuilds the block to GDS, runs the ECO stage, builds
+sign-off and the scan shift of the placed netlist, and the ECO's bench,
+coverage and mutants with its reset check, in four lanes side by side.
+`make signoff` rebuilds the block to GDS, runs the ECO stage, builds
 the hand-off views and runs the whole sign-off with the project's own
 scripts. It runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also
 renews `runs/signoff.csv`. `make handoff` builds the hand-off views alone
 (integration notes, section 8).
 
-CI runs its function, unit and flow lanes side by side. A clean clone of
-commit `3d39606` (run 17's documents) ran `.ci/run` with an empty HOME on
-a quiet machine in 815 s (11 passed, 0 failed), against 1,901 s for the
-former one-after-another script. The flow lane is the longest: 609 s to
-global placement with its checks, 92 s of early sign-off and 114 s of scan
-shift.
+Revision 1.1 is built on top of a built release 1.0: `make eco1` patches
+a copy of the sources (`eco/eco1`), synthesizes it, and runs the ECO from
+`7_eco.odb` to `build/eco1/results/8_eco1.odb` and its GDS.
+`make eco1-signoff` adds the clock, cross-ratio and hand-off scripts, the
+ECO's sign-off (`signoff/prc_eco1.toml`), the SLVT share, outline and pins,
+the scan shift and the reset test on the ECO database, and
+`make eco1-views` copies the ECO's models and constraints to `views/eco1`.
+
+CI runs its lanes side by side. A clean clone of commit `96db1a3` (the
+ECO flow of run 18) ran `.ci/run` with an empty HOME in 1,023 s (13
+passed, 0 failed), while the ECO of run 18 ran on the same machine. Commit
+`3d39606` took 815 s on a quiet machine with three lanes.
 
 ## Status
 
@@ -112,11 +141,25 @@ row. The hold buffers fell from 10,958 in run 13 to 1,374, and
 `clk_core`'s insertion delay keeps 70.2 ps of its limit instead of 6.6 ps
 (runs 14 to 17).
 
+Run 18 repeated release 1.0 from a clean clone of commit `d6c0284`, which
+adds the min Liberty models and the early arcs of `lib-check`: SIGNOFF
+PASS with 30 checks passed, the rebuilt views (max and min) equal to the
+committed ones, `7_eco.odb` byte-identical to run 17's, and every project
+script passing (2 h 11 min).
+
 RTL freeze is declared at commit `73dc0ad`, the last change under `rtl/`.
 The die is 260.496 x 162.810 um with its core from (2.160, 1.350) to
 (258.336, 161.460) um, and synthesis gives 105,174 cells and 18 SRAM macros.
 From here on, an RTL change needs a reason from a report, a review finding
 or a failing test.
+
+Revision 1.1 (ECO 1, run 18) is not signed off. `make eco1-signoff
+SIGNOFF_FLAGS=--record` on run 18's build ended in SIGNOFF FAIL with 27
+checks passed and equiv, routing and drc failed, and every project script
+passed on the ECO database. The three misses stand in `signoff/pending`
+with their figures, and no release run was made for 1.1. The ECO kept
+every released cell in place (`cells_moved` 0), added 48 cells, removed 10
+and routed 188 nets again (goal at most 1,000).
 
 Open items and known weaknesses:
 
@@ -132,14 +175,58 @@ Open items and known weaknesses:
   (`read_liberty -max`, `read_liberty -min`). Ports on `clk_half` and
   `clk_q` need 2:1 and 4:1 multicycles at chip level, because every arc
   refers to the clock port.
-* The ECO stage's detailed routing sweeps the whole die even for a few
-  cells, and when a changed cell leaves a neighbour's pin without an access
-  point (DRT-1231) it routes the whole block again: 2,028 s of detailed
-  routing in run 17. Its stop on router violations was seen to fail once,
-  on a bad input (run 17's record, section 4).
+* Release 1.0's ECO stage routes the whole block again when a changed cell
+  leaves a neighbour's pin without an access point (DRT-1231): 2,028 s of
+  detailed routing in run 17 and 1,962 s in run 18. Its stop on router
+  violations was seen to fail once, on a bad input (run 17's record,
+  section 4).
+* ECO 1 routes its changed nets in a scratch copy that holds every other
+  wire as special wiring, and the router keeps no corner or end-of-line
+  spacing against that wiring. Its own check on the spliced database named
+  99 markers at the ECO's nets after the first route and 59 after the
+  repair route, and routing the named nets again did not converge (99, 109,
+  162 markers). Sign-off of run 18 counts 95 routing markers and 28 corner spacing errors
+  in the deck, all at the ECO's routes.
+* Nets whose wires cross a new cell are found by the cell's outline, not by
+  its shapes, so the repair route of run 18 routed 100 nets again beside
+  its two own nets.
+* The nine clock nets that ECO 1 routes again in run 18 (four leaf nets
+  that gained a new flop, and five in the way of new cells or routes, three
+  of them above the leaf level) are routed on M2 to M7, while the flow
+  keeps clock nets on M4 to M7. The clock targets of run 18 hold
+  (`clk_core` insertion 279.2 ps at SS, skew 29.7 / 45.9 / 35.4 ps, shift skew 59.9 ps).
+* Two of ECO 1's four new flops join a scan link of another clock domain
+  (a `clk_half` link for `active_bank_seen`, a `clk_core` link for
+  `status_words[130]`), and `active_bank_seen` adds 44.9 um of scan wire.
+* ECO 1's XOR differences on the status packet's CRC bytes were found by
+  random simulation, which misses input values that are rare, such as a
+  CRC that comes out zero. Sign-off's equivalence check finds 4 of 14,317
+  registers different from the patched RTL's netlist (`crc_error`,
+  `status_words[142]`, `[146]` and `[151]`), so 1.1 is not proved equal to
+  its RTL, although its bench, its gate simulation and `rtl` pass.
+* A mutant of the patched parser that samples the registered flag in place
+  of the flag with the bank change applied survives the ECO's bench. It
+  differs only when a status command executes in the one `clk_q` cycle
+  after `rst_core_n` changes the active bank, which the bench cannot place
+  from outside. Sign-off's own draw of 30 and 20 mutants was caught in full.
+* Run 18 is not the clean run of one release commit that the release
+  needs: release 1.0 was rebuilt from a clean clone of `d6c0284`, and the
+  ECO, its views and its sign-off ran on that build after the checkout was
+  moved to the later commits, which change no input of release 1.0's
+  stages. No `signoff run signoff/prc_eco1.toml --release` was run.
 * The bench never toggles `scan_clk`. It checks that the block stands still
   on a still `scan_clk` in scan mode, not that it runs on it. Shift itself
   is simulated on the routed netlist by `tests/scan_shift`.
+
+## Revisions
+
+The slice has two revisions. Revision 1.1 is built from the released
+database of 1.0 by `make eco1` (run 18, record `runs/18_eco1.rst`).
+
+| Revision | Change                                                              | Commit    | Run | Verdict |
+|----------|---------------------------------------------------------------------|-----------|-----|---------|
+| 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 | SIGNOFF PASS, released |
+| 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `69cb166` | 18 | SIGNOFF FAIL: 27 passed, failed equiv, routing, drc; not released |
 
 ## Release
 
