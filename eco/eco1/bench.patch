@@ -1,6 +1,6 @@
 --- a/tb/prc_tb.sv
 +++ b/tb/prc_tb.sv
-@@ -121,6 +121,13 @@
+@@ -121,6 +121,16 @@
    localparam int READY_BOUND      = 256;
    localparam int VALID_FALL_BOUND = 6;
  
@@ -11,10 +11,13 @@
 +  localparam int SETTLE_BOUND     = 2048;
 +  localparam int SWAP_DROP_BOUND  = 4;
 +
++  // Passes of status requests against rst_core_n, two core cycles apart
++  localparam int CORE_RESET_PASSES = 32;
++
    typedef bit [31:0] words_t [$];
  
    localparam int CHANGE_WEIGHTS      = 0;
-@@ -194,6 +201,8 @@
+@@ -194,6 +204,8 @@
      bit          armed;
      int          segment;
      bit          segment_known;
@@ -23,7 +26,16 @@
      bit          optional;
    endclass
  
-@@ -286,6 +295,17 @@
+@@ -203,6 +215,8 @@
+     bit core;
+     int assert_edge;
+     int release_edge;
++    bit shadow_written;
++    bit written_open;
+   endclass
+ 
+   // ============================================================================
+@@ -286,6 +300,17 @@
    int              stream_segment;
    bit              stream_segment_known;
  
@@ -41,7 +53,7 @@
    // Egress assembly and scoreboard
    hypothesis     hypotheses [$];
    int            out_beats_i [$];
-@@ -300,6 +320,7 @@
+@@ -300,6 +325,7 @@
    int            output_edges [$];
    status_request requests [$];
    int            status_packets;
@@ -49,7 +61,7 @@
    int            saturated [8][4];
  
    // Resets
-@@ -695,6 +716,9 @@
+@@ -695,6 +721,9 @@
        end
        return;
      end
@@ -59,7 +71,7 @@
      verdict = framer.push(beat, ADDRESS);
      case (verdict)
        VERDICT_FRAMING: framing_edges.push_back(edge_index);
-@@ -719,13 +743,15 @@
+@@ -719,13 +748,15 @@
      foreach (commands[index]) begin
        if (commands[index].kind == COMMAND_STATUS) begin
          request = new;
@@ -82,7 +94,7 @@
          requests.push_back(request);
          continue;
        end
-@@ -738,7 +764,12 @@
+@@ -738,7 +769,17 @@
        change.swap        = commands[index].swap;
        change.words       = commands[index].words;
        case (commands[index].kind)
@@ -92,11 +104,16 @@
 +          stream_written      = 1'b1;
 +          stream_written_open = 1'b0;
 +          weights_edge        = edge_index;
++          foreach (windows[window]) begin
++            if (windows[window].release_edge == NEVER) begin
++              windows[window].written_open = 1'b1;
++            end
++          end
 +        end
          COMMAND_COEFFICIENTS: change.kind = CHANGE_COEFFICIENTS;
          COMMAND_SEGMENT: begin
            change.kind          = CHANGE_SEGMENT;
-@@ -748,6 +779,15 @@
+@@ -748,6 +789,15 @@
          end
          default: begin
            change.kind = CHANGE_BANK;
@@ -112,7 +129,7 @@
            stream_bank = stream_bank ^ commands[index].swap;
          end
        endcase
-@@ -1220,19 +1260,30 @@
+@@ -1220,20 +1270,67 @@
        end
      end
  
@@ -126,9 +143,10 @@
 +    end
      found = 1'b0;
      foreach (group[index]) begin
-       if (status_bytes[1] == group[index].source && status_bytes[16][0] == group[index].active_bank
-           && status_bytes[16][1] == group[index].armed
-+          && (group[index].written_open || status_bytes[16][2] == group[index].shadow_written)
+-      if (status_bytes[1] == group[index].source && status_bytes[16][0] == group[index].active_bank
+-          && status_bytes[16][1] == group[index].armed
++      if (status_bytes[1] == group[index].source && status_bytes[16][1] == group[index].armed
++          && banks_match(group[index], status_bytes[16], offer)
            && (!group[index].segment_known || status_bytes[16][7:4] == group[index].segment[3:0])) begin
          found = 1'b1;
        end
@@ -138,15 +156,53 @@
      end
      if (!found) begin
 -      fail($sformatf("status destination %h flags %h, expected destination %h bank %0d armed %0d segment %0d",
-+      fail($sformatf("status destination %h flags %h, expected destination %h bank %0d armed %0d shadow written %s segment %0d",
++      fail($sformatf("status destination %h flags %h, expected destination %h bank %0d armed %0d shadow written %s segment %0d%s",
                       status_bytes[1], status_bytes[16], group[0].source, group[0].active_bank,
 -                     group[0].armed, group[0].segment));
-+                     group[0].armed, group[0].written_open ? "0 or 1" : $sformatf("%0d", group[0].shadow_written),
-+                     group[0].segment));
++                     group[0].armed, written_text(group[0].shadow_written, group[0].written_open),
++                     group[0].segment, banks_after(group[0], offer)));
++    end
++  endfunction
++
++  // Bits 0 and 2 come from one sample. Where rst_core_n may have changed the
++  // active bank between the request and its packet, the pair is that of
++  // either side of the change, never the new bank with the old bit.
++  function automatic bit banks_match(status_request request, byte unsigned flags, int offer);
++    if (flags[0] == request.active_bank && (request.written_open || flags[2] == request.shadow_written)) begin
++      return 1'b1;
++    end
++    foreach (windows[index]) begin
++      if (core_change_between(windows[index], request, offer) && !flags[0]
++          && (windows[index].written_open || flags[2] == windows[index].shadow_written)) begin
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
++  function automatic bit core_change_between(reset_window window, status_request request, int offer);
++    return window.core && !window.q && window.assert_edge <= offer && window.release_edge > request.edge_index;
++  endfunction
++
++  function automatic string written_text(bit value, bit open);
++    return open ? "0 or 1" : $sformatf("%0d", value);
++  endfunction
++
++  function automatic string banks_after(status_request request, int offer);
++    string text;
++    text = "";
++    foreach (windows[index]) begin
++      if (core_change_between(windows[index], request, offer)) begin
++        text = {text, $sformatf(", or bank 0 shadow written %s after rst_core_n of core edge %0d",
++                                written_text(windows[index].shadow_written, windows[index].written_open),
++                                windows[index].assert_edge)};
++      end
      end
++    return text;
    endfunction
  
-@@ -1508,6 +1559,45 @@
+   // ============================================================================
+@@ -1508,6 +1605,50 @@
      div_sync = 1'b0;
    endtask
  
@@ -155,31 +211,36 @@
 +  // active. The interface leaves open whether a swap that ended shortly
 +  // before applied or was dropped, and whether words issued around the
 +  // reset count, so those cases accept either value the rules allow.
-+  function automatic void core_reset_written(reset_window window);
++  function automatic void written_after_core_reset(int assert_edge, output bit value, output bit open);
 +    bit swap_near;
 +    bit dropped_value;
 +    bit dropped_open;
-+    swap_near = swap_edge >= window.assert_edge - SETTLE_BOUND;
-+    if (weights_edge >= window.assert_edge - SETTLE_BOUND
-+        || previous_swap_edge >= window.assert_edge - SETTLE_BOUND) begin
-+      stream_written_open = 1'b1;
++    value = stream_written;
++    open  = stream_written_open;
++    swap_near = swap_edge >= assert_edge - SETTLE_BOUND;
++    if (weights_edge >= assert_edge - SETTLE_BOUND || previous_swap_edge >= assert_edge - SETTLE_BOUND) begin
++      open = 1'b1;
 +    end else if (!swap_near) begin
 +      if (stream_bank) begin
-+        stream_written      = 1'b0;
-+        stream_written_open = 1'b0;
++        value = 1'b0;
++        open  = 1'b0;
 +      end
 +    end else begin
 +      // A dropped swap leaves the bank of before it, an applied one clears the bit
 +      dropped_value = swap_bank_before ? 1'b0 : swap_written_before;
 +      dropped_open  = swap_bank_before ? 1'b0 : swap_open_before;
-+      if (swap_edge >= window.assert_edge - SWAP_DROP_BOUND) begin
-+        stream_written      = dropped_value;
-+        stream_written_open = dropped_open;
++      if (swap_edge >= assert_edge - SWAP_DROP_BOUND) begin
++        value = dropped_value;
++        open  = dropped_open;
 +      end else begin
-+        stream_written      = 1'b0;
-+        stream_written_open = dropped_value || dropped_open;
++        value = 1'b0;
++        open  = dropped_value || dropped_open;
 +      end
 +    end
++  endfunction
++
++  function automatic void core_reset_written(reset_window window);
++    written_after_core_reset(window.assert_edge, stream_written, stream_written_open);
 +    weights_edge       = -NEVER;
 +    swap_edge          = -NEVER;
 +    previous_swap_edge = -NEVER;
@@ -192,7 +253,17 @@
    // Asserts the chosen resets for length clk_core cycles
    task automatic pulse_reset(bit q, bit half, bit core, int length = RESET_CYCLES);
      reset_window   window;
-@@ -1566,6 +1656,13 @@
+@@ -1518,6 +1659,9 @@
+     window.core         = core;
+     window.assert_edge  = core_edge + 1;
+     window.release_edge = NEVER;
++    if (core && !q) begin
++      written_after_core_reset(window.assert_edge, window.shadow_written, window.written_open);
++    end
+     windows.push_back(window);
+     if (q) begin
+       rst_q_n = 1'b0;
+@@ -1566,6 +1710,13 @@
        clear_edges.push_back(window.release_edge);
        stream_armed         = 1'b0;
        stream_segment_known = 1'b0;
@@ -206,7 +277,7 @@
      end
      if (half) begin
        assembler.clear();
-@@ -2132,6 +2229,10 @@
+@@ -2132,6 +2283,10 @@
      wait_status(start + 1);
      frames(30);
  
@@ -217,7 +288,7 @@
      // rst_half_n with a pair-0 beat waiting
      waited = 0;
      while (!(offering && !offered_config && offered.user[2:0] == 3'd0)
-@@ -2145,7 +2246,11 @@
+@@ -2145,7 +2300,11 @@
      ready_deadline = core_edge + READY_BOUND;
      frames(30);
  
@@ -230,7 +301,7 @@
      send(append(weight_payload(960, random_words(6, 100)), status_payload()));
      waited = 0;
      while (config_queue.size() > 3 && !stuck(waited, 100 * FRAME, "a packet to start")) begin
-@@ -2196,10 +2301,57 @@
+@@ -2196,10 +2355,57 @@
      end
      request_status();
      frames(20);
@@ -288,7 +359,7 @@
    // A packet of at most eight bytes as one beat
    function automatic beat_t single_beat(bytes_t bytes);
      beat_t beat;
-@@ -2309,14 +2461,16 @@
+@@ -2309,14 +2515,17 @@
  
    // Status requests: plain, merged while one waits, while the egress is stalled
    task automatic test_status();
@@ -304,10 +375,11 @@
      request_status(8'h44);
      wait_status(2);
 +    shadow_cases();
++    core_reset_requests();
  
      // Fill the egress and the lane FIFOs, then open room for two vectors
      ready_percent   = 0;
-@@ -2332,11 +2486,16 @@
+@@ -2332,11 +2541,16 @@
      ready_percent = 0;
      frames(8);
  
@@ -325,7 +397,7 @@
      request_status();
      wait_config_sent();
      frames(12);
-@@ -2349,6 +2508,9 @@
+@@ -2349,6 +2563,9 @@
      if (status_packets != start + 1) begin
        fail($sformatf("%0d status packets for two requests made while one waited, expected one",
                       status_packets - start));
@@ -335,7 +407,7 @@
      end
  
      // Requests with traffic and random egress stalls
-@@ -2362,6 +2524,54 @@
+@@ -2362,6 +2579,79 @@
      finish_run(150);
    endtask
  
@@ -387,10 +459,35 @@
 +    wait_status(start + 6);
 +  endtask
 +
++  // Status requests back to back across rst_core_n, with bank 1 active and
++  // bank 0 written. Each pass asserts the reset two core cycles later
++  // against the requests, which moves it through 16 clk_q cycles, so that
++  // in some passes a request executes in the clk_q cycle in which the slice
++  // sees bank 0 become active.
++  task automatic core_reset_requests();
++    for (int pass = 0; pass < CORE_RESET_PASSES; pass++) begin
++      if (!stream_bank) begin
++        send(bank_payload(1'b1, 0));
++      end
++      send(weight_payload(964, random_words(1, 100)));
++      wait_config_sent();
++      cycles(SETTLE_BOUND + FRAME);
++
++      wait_frame_start();
++      for (int index = 0; index < 8; index++) begin
++        request_status();
++      end
++      cycles(2 * pass);
++      pulse_reset(1'b0, 1'b0, 1'b1);
++      wait_config_sent();
++      frames(20);
++    end
++  endtask
++
    // Polynomial blocks count taken vectors, with the source at half rate
    task automatic test_segments();
      bytes_t    packet;
-@@ -2593,6 +2803,16 @@
+@@ -2593,6 +2883,16 @@
      stream_armed         = 1'b0;
      stream_segment       = 0;
      stream_segment_known = 1'b1;
