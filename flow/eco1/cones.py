@@ -8,16 +8,25 @@ The released netlist comes from the released RTL, the reference netlist from
 the patched RTL, both from the same synthesis script. ABC maps the two
 differently all over the block, so nets are compared by function: both are
 simulated on the same random values of their register outputs, ports and
-macro outputs, with one-hot state registers, as synthesis recodes them.
+macro outputs.
 
 A register that the reference adds, or whose data input has another value,
 has changed. A changed register whose change depends on a few signals only
 keeps its released cone, and an XOR with the difference goes in front of its
 data pin. The difference is synthesised from its truth table. Any other
 changed register gets its reference cone, copied gate by gate down to nets
-that the released netlist has. A net that is rarely 1 or rarely 0 is matched
-only where yices proves the two equal. Sign-off's equivalence check proves
-the result.
+that the released netlist has.
+
+Simulation alone misses a difference that shows only on rare values (a CRC
+of zero), so yices proves each step, and the patch is written only when every
+proof holds:
+- a register whose reference cone reads a new register, and which simulation
+  found unchanged, is proved unchanged;
+- each XOR difference is proved: released data XOR difference = reference data;
+- each net where a copied cone meets the released netlist is proved equal
+  (or complementary) to its released partner.
+A failed proof gives a counterexample, which is added to the simulation's
+patterns, and the analysis runs again (at most REFINEMENTS times).
 
 usage: cones.py RELEASED.v REFERENCE.v DATABASE_CELLS WORK LIBERTY... OUT.tcl
 """
@@ -28,7 +37,8 @@ import random
 import re
 import subprocess
 import sys
-from itertools import product
+from concurrent.futures import ThreadPoolExecutor
+from itertools import count, product
 
 OUTPUT_PINS = {"Y", "QN", "GCLK", "rd_out", "L", "H"}
 REGISTERS   = ("DFFHQN", "DFFLQN", "SDFH", "DLL", "DHL")
@@ -45,7 +55,12 @@ DELTA_INPUTS = 10
 
 INVERTER = "INVx1_ASAP7_75t_R"
 
-STATE_REGISTER = re.compile(r"^(.*/state)\[(\d+)\]\$")
+# Rounds of simulation with the proofs' counterexamples added
+REFINEMENTS = 8
+
+# Proofs that run at once, and the time that one may take
+PROOF_JOBS    = int(os.environ.get("ECO_THREADS", "8"))
+PROOF_SECONDS = 900
 
 
 # ------------------------------------------------------------------------------
@@ -190,17 +205,23 @@ def read_functions(paths):
 # ------------------------------------------------------------------------------
 
 class Simulator:
-    def __init__(self, functions):
+    """Random values on every leaf; pattern k holds counterexample k"""
+
+    def __init__(self, functions, counterexamples):
         self.functions = functions
+        self.counterexamples = counterexamples
         self.leaves = {}
-        self.one_hot = {}
 
     def leaf_value(self, netlist, net):
         leaf = netlist.leaf(net)
         if leaf.startswith("const:"):
             return MASK if leaf == "const:1" else 0
         if leaf not in self.leaves:
-            self.leaves[leaf] = random.getrandbits(PATTERNS)
+            value = random.getrandbits(PATTERNS)
+            for pattern, model in enumerate(self.counterexamples):
+                if leaf in model:
+                    value = (value & ~(1 << pattern)) | (model[leaf] << pattern)
+            self.leaves[leaf] = value
         return self.leaves[leaf]
 
     def gate(self, netlist, net, values):
@@ -230,22 +251,6 @@ class Simulator:
             values[current] = self.gate(netlist, current, values)
 
 
-def one_hot_states(netlist, leaves):
-    """Exactly one bit of each recoded state register is high"""
-    groups = {}
-    for name, (cell_type, pins) in netlist.cells.items():
-        match = STATE_REGISTER.match(name)
-        if match and is_register(cell_type):
-            groups.setdefault(match.group(1), []).append(name)
-    for prefix, names in sorted(groups.items()):
-        masks = [0] * len(names)
-        for pattern in range(PATTERNS):
-            masks[random.randrange(len(names))] |= 1 << pattern
-        for name, mask in zip(sorted(names), masks):
-            leaves[f"cell:{name}:QN"] = ~mask & MASK
-    return groups
-
-
 def balanced(value):
     ones = bin(value).count("1")
     return BALANCE <= ones <= PATTERNS - BALANCE
@@ -256,13 +261,13 @@ def balanced(value):
 # ------------------------------------------------------------------------------
 
 class Prover:
-    """Equality of two nets by yices-sat, with one-hot state registers"""
+    """Equality of two nets by yices-sat, with a counterexample where they differ"""
 
-    def __init__(self, functions, work, state_groups):
+    def __init__(self, functions, work):
         self.functions = functions
         self.work = work
-        self.state_groups = state_groups
         self.tables = {}
+        self.numbers = count(1)
         self.count = 0
 
     def table(self, cell_type, pin, inputs):
@@ -275,7 +280,12 @@ class Prover:
             self.tables[key] = rows
         return self.tables[key]
 
-    def equal(self, first, first_net, second, second_net, complement=False):
+    def encode(self, first, first_net, second, second_net, complement=False, difference=None):
+        """CNF that is satisfiable where first != second (XOR difference), and its leaf variables
+
+        difference is (support, cubes): an OR of cubes over the support's leaves,
+        XORed into the second net.
+        """
         variables = {}
         clauses = []
 
@@ -284,15 +294,13 @@ class Prover:
                 variables[key] = len(variables) + 1
             return variables[key]
 
-        def encode(netlist, net, tag):
+        def cone(netlist, net, tag):
             order, leaves = netlist.cone(net)
             for leaf in leaves:
                 name = netlist.leaf(leaf)
                 if name.startswith("const:"):
                     clauses.append([variable(name)] if name == "const:1" else [-variable(name)])
-                    variables[(tag, leaf)] = variables[name]
-                else:
-                    variables[(tag, leaf)] = variable(name)
+                variables[(tag, leaf)] = variable(name)
             for current in order:
                 cell, pin = netlist.driver[current]
                 cell_type, pins = netlist.cells[cell]
@@ -305,32 +313,70 @@ class Prover:
                     clauses.append(clause)
             return variables[(tag, net)]
 
-        first_variable = encode(first, first_net, "first")
-        second_variable = encode(second, second_net, "second")
+        first_variable = cone(first, first_net, "first")
+        second_variable = cone(second, second_net, "second")
         if complement:
             second_variable = -second_variable
+        if difference is not None:
+            support, cube_list = difference
+            terms = []
+            for index, cube in enumerate(cube_list):
+                term = variable(("cube", index))
+                literals = [variable(support[k]) if level else -variable(support[k]) for k, level in cube.items()]
+                for literal in literals:
+                    clauses.append([-term, literal])
+                clauses.append([term] + [-literal for literal in literals])
+                terms.append(term)
+            delta = variable(("delta",))
+            for term in terms:
+                clauses.append([-term, delta])
+            clauses.append([-delta] + terms)
+            patched = variable(("patched",))
+            clauses += [[-patched, second_variable, delta], [-patched, -second_variable, -delta],
+                        [patched, -second_variable, delta], [patched, second_variable, -delta]]
+            second_variable = patched
         clauses.append([first_variable, second_variable])
         clauses.append([-first_variable, -second_variable])
+        lines = [f"p cnf {len(variables)} {len(clauses)}\n"]
+        lines += [" ".join(str(v) for v in clause) + " 0\n" for clause in clauses]
+        leaves = {key: index for key, index in variables.items()
+                  if isinstance(key, str) and not key.startswith("const:")}
+        return "".join(lines), leaves
 
-        for names in self.state_groups.values():
-            state = [variables[f"cell:{name}:QN"] for name in names if f"cell:{name}:QN" in variables]
-            if len(state) == len(names):
-                clauses.append([-v for v in state])
-                for index, one in enumerate(state):
-                    for other in state[index + 1:]:
-                        clauses.append([one, other])
-
-        self.count += 1
-        path = os.path.join(self.work, "proof.cnf")
-        with open(path, "w") as cnf:
-            cnf.write(f"p cnf {len(variables)} {len(clauses)}\n")
-            for clause in clauses:
-                cnf.write(" ".join(str(v) for v in clause) + " 0\n")
-        result = subprocess.run(["yices-sat", path], capture_output=True, text=True, timeout=600)
-        verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
-        if verdict not in ("sat", "unsat"):
+    def solve(self, cnf, leaves):
+        """(True, None) where the nets are equal, (False, counterexample) where not"""
+        number = next(self.numbers)
+        self.count = max(self.count, number)
+        path = os.path.join(self.work, f"proof_{number}.cnf")
+        with open(path, "w") as out:
+            out.write(cnf)
+        try:
+            result = subprocess.run(["yices-sat", "--model", path], capture_output=True, text=True,
+                                    timeout=PROOF_SECONDS)
+        except subprocess.TimeoutExpired:
+            raise SystemExit(f"cones.py: yices-sat did not decide {path} in {PROOF_SECONDS} s")
+        lines = result.stdout.split("\n")
+        verdict = lines[0].strip()
+        if verdict == "unsat":
+            os.remove(path)
+            return True, None
+        if verdict != "sat":
             raise SystemExit(f"cones.py: yices-sat gave '{result.stdout.strip()}' {result.stderr.strip()}")
-        return verdict == "unsat"
+        assignment = {abs(int(v)): int(v) > 0 for v in " ".join(lines[1:]).split() if v != "0"}
+        os.remove(path)
+        return False, {name: int(assignment.get(index, False)) for name, index in leaves.items()}
+
+    def equal(self, first, first_net, second, second_net, complement=False):
+        return self.solve(*self.encode(first, first_net, second, second_net, complement))[0]
+
+    def equal_many(self, jobs):
+        """Proofs of (first, first_net, second, second_net, difference) side by side"""
+        with ThreadPoolExecutor(max_workers=PROOF_JOBS) as pool:
+            futures = []
+            for first, first_net, second, second_net, difference in jobs:
+                cnf, leaves = self.encode(first, first_net, second, second_net, difference=difference)
+                futures.append(pool.submit(self.solve, cnf, leaves))
+            return [future.result() for future in futures]
 
 
 # ------------------------------------------------------------------------------
@@ -340,7 +386,6 @@ class Prover:
 def main():
     released_path, reference_path, database_path, work = sys.argv[1:5]
     liberty_paths, out_path = sys.argv[5:-1], sys.argv[-1]
-    random.seed(1)
     os.makedirs(work, exist_ok=True)
 
     functions = read_functions(liberty_paths)
@@ -364,11 +409,105 @@ def main():
         for netlist, name in zip((released, reference), names):
             netlist.rename(name, alias)
 
-    simulator = Simulator(functions)
-    state_groups = {}
-    simulator.run(released)
-    simulator.run(reference)
-    prover = Prover(functions, work, state_groups)
+    prover = Prover(functions, work)
+    new_registers = {name for name, (cell_type, _) in reference.cells.items()
+                     if is_register(cell_type) and name not in released.cells}
+
+    # Registers of both netlists whose reference cone reads a new register:
+    # their change, if any, can show on rare values only, so each is proved
+    new_leaves = {f"cell:{name}:{pin}" for name in new_registers
+                  for pin in reference.cells[name][1] if is_output(pin)}
+    candidates = []
+    for name, (cell_type, pins) in sorted(reference.cells.items()):
+        if not is_register(cell_type) or name in new_registers:
+            continue
+        released_pins = released.cells[name][1]
+        for pin, net in data_pins(pins):
+            if any(reference.leaf(leaf) in new_leaves for leaf in reference.cone(net)[1]):
+                candidates.append((name, pin, net, released_pins[pin]))
+
+    # Simulation, differences and proofs, until every proof holds
+    counterexamples = []
+    proved = set()
+    for refinement in range(REFINEMENTS + 1):
+        random.seed(1)
+        released.values = {}
+        reference.values = {}
+        simulator = Simulator(functions, counterexamples)
+        simulator.run(released)
+        simulator.run(reference)
+
+        # Registers whose data input changed, or that are new
+        changed = []
+        for name, (cell_type, pins) in sorted(reference.cells.items()):
+            if not is_register(cell_type):
+                continue
+            if name in new_registers:
+                changed.append((name, "new"))
+                continue
+            released_pins = released.cells[name][1]
+            for pin, net in data_pins(pins):
+                if reference.values[net] != released.values[released_pins[pin]]:
+                    changed.append((name, "changed"))
+                    break
+        changed_names = {name for name, _ in changed}
+
+        # Changed registers with a small difference keep their cones
+        edits = []
+        for name, kind in changed:
+            if kind == "new":
+                continue
+            cell_type, pins = reference.cells[name]
+            released_pins = released.cells[name][1]
+            for pin, net in data_pins(pins):
+                old_net = released_pins[pin]
+                if not reference.values[net] ^ released.values[old_net]:
+                    continue
+                support = difference_support(simulator, reference, net, released, old_net)
+                table = None
+                if support is not None:
+                    table = difference_table(simulator, reference, net, released, old_net, support)
+                cube_list = cubes(table, len(support)) if table is not None else []
+                if not cube_list or len(cube_list) > 5 or any(not cube for cube in cube_list):
+                    reason = (f"more than {DELTA_INPUTS} signals" if support is None else
+                              f"{len(support)} signals, {len(cube_list)} cubes" if table is not None else
+                              f"more than its {len(support)} signals")
+                    print(f"cones.py: refinement {refinement}: copy {name} {pin}: its difference depends on {reason}")
+                    edits.append(("copy", name, pin, net))
+                    continue
+                edits.append(("xor", name, pin, net, old_net, support, cube_list))
+        for name in sorted(new_registers):
+            for pin, net in data_pins(reference.cells[name][1]):
+                edits.append(("copy", name, pin, net))
+
+        jobs = []
+        keys = []
+        for name, pin, net, old_net in candidates:
+            key = ("same", name, pin)
+            if name not in changed_names and key not in proved:
+                jobs.append((reference, net, released, old_net, None))
+                keys.append(key)
+        for edit in edits:
+            if edit[0] == "xor":
+                _, name, pin, net, old_net, support, cube_list = edit
+                key = ("xor", name, pin, tuple(support), repr(cube_list))
+                if key not in proved:
+                    jobs.append((reference, net, released, old_net, (support, cube_list)))
+                    keys.append(key)
+        failed = []
+        for key, (holds, model) in zip(keys, prover.equal_many(jobs)):
+            if holds:
+                proved.add(key)
+            else:
+                failed.append(model)
+                print(f"cones.py: refinement {refinement}: not proved: {key[0]} {key[1]} {key[2]}")
+        print(f"cones.py: refinement {refinement}: {len(changed)} registers changed, {len(jobs)} proofs, "
+              f"{len(failed)} counterexamples", flush=True)
+        if not failed:
+            break
+        counterexamples.extend(failed)
+    else:
+        raise SystemExit(f"cones.py: proofs still fail after {REFINEMENTS} refinements")
 
     # Released nets by value, where the database has their driver
     known = {}
@@ -383,26 +522,11 @@ def main():
         if direction == "input":
             known.setdefault(released.values[net], []).append(net)
 
-    # Registers whose data input changed, or that are new
-    changed = []
-    for name, (cell_type, pins) in sorted(reference.cells.items()):
-        if not is_register(cell_type):
-            continue
-        if name not in released.cells:
-            changed.append((name, "new"))
-            continue
-        released_pins = released.cells[name][1]
-        for pin, net in data_pins(pins):
-            if reference.values[net] != released.values[released_pins[pin]]:
-                changed.append((name, "changed"))
-                break
-    new_registers = {name for name, kind in changed if kind == "new"}
-
     matches = {}
     inverters = []
 
     def match(net):
-        """The released net equal to a reference net, or None"""
+        """The released net equal to a reference net, or None: every match is proved"""
         if net in matches:
             return matches[net]
         found = None
@@ -413,9 +537,7 @@ def main():
         else:
             value = reference.values[net]
             for complement in (False, True):
-                candidates = known.get(value ^ MASK if complement else value, [])
-                if complement or not balanced(value):
-                    candidates = proven(net, candidates, complement)
+                candidates = proven(net, known.get(value ^ MASK if complement else value, []), complement)
                 if candidates:
                     chosen = candidates[0]
                     if chosen in released.driver:
@@ -437,30 +559,10 @@ def main():
         if len(candidates) > 8:
             support = leaf_names(reference, net)
             candidates = [c for c in candidates[:400] if leaf_names(released, c) == support]
-        return [c for c in candidates[:8] if prover.equal(reference, net, released, c, complement)]
-
-    # Changed registers with a small difference keep their cones
-    gates = []
-    edits = []
-    for name, kind in changed:
-        if kind == "new":
-            continue
-        cell_type, pins = reference.cells[name]
-        released_pins = released.cells[name][1]
-        for pin, net in data_pins(pins):
-            old_net = released_pins[pin]
-            delta = reference.values[net] ^ released.values[old_net]
-            if not delta:
-                continue
-            support = difference_support(simulator, reference, net, released, old_net)
-            if support is None or len(support) > DELTA_INPUTS:
-                edits.append(("copy", name, pin, net))
-                continue
-            edits.append(("xor", name, pin, net, old_net, support))
-
-    for name in sorted(new_registers):
-        for pin, net in data_pins(reference.cells[name][1]):
-            edits.append(("copy", name, pin, net))
+        for candidate in candidates[:8]:
+            if prover.equal(reference, net, released, candidate, complement):
+                return [candidate]
+        return []
 
     # Cone copies
     copied = []
@@ -491,7 +593,8 @@ def main():
 
     with open(out_path, "w") as out:
         out.write("# Generated by flow/eco1/cones.py: do not edit\n")
-        out.write(f"# released:  {released_path}\n# reference: {reference_path}\n\n")
+        out.write(f"# released:  {os.path.basename(released_path)} of release 1.0\n")
+        out.write(f"# reference: {os.path.basename(reference_path)} of the patched RTL\n\n")
         for name, kind in changed:
             out.write(f"eco_register {kind} {{{name}}} {reference.cells[name][0]}\n")
         for name in sorted(copied):
@@ -518,12 +621,9 @@ def main():
                 _, name, pin, net = edit
                 out.write(f"eco_load {{{name}}} {pin} {text(match(net) or ('new', net, ''))}\n")
             else:
-                _, name, pin, net, old_net, support = edit
-                table, unreachable = difference_table(simulator, reference, net, released, old_net,
-                                                      support, state_groups)
-                write_difference(out, f"eco_delta_{delta_index}", name, pin, support,
-                                 cubes(table, unreachable, len(support)), [leaf_source(leaf) for leaf in support],
-                                 text, terms_written)
+                _, name, pin, net, old_net, support, cube_list = edit
+                write_difference(out, f"eco_delta_{delta_index}", name, pin, support, cube_list,
+                                 [leaf_source(leaf) for leaf in support], text, terms_written)
                 delta_index += 1
         for name in sorted(new_registers):
             clock = reference.cells[name][1]["CLK"]
@@ -536,7 +636,8 @@ def main():
 
     xors = sum(edit[0] == "xor" for edit in edits)
     print(f"cones.py: {len(changed)} registers changed ({len(new_registers)} new), "
-          f"{xors} difference gates, {len(copied)} gates copied, {len(inverters)} inverters, {prover.count} proofs")
+          f"{xors} difference gates, {len(copied)} gates copied, {len(inverters)} inverters, "
+          f"{prover.count} proofs, {len(counterexamples)} counterexamples in {refinement} refinements")
     for name, kind in changed:
         print(f"cones.py: {kind:8s} {name}")
     for edit in edits:
@@ -656,34 +757,18 @@ def difference_support(simulator, reference, net, released, old_net):
     return sorted(support)
 
 
-def difference_table(simulator, reference, net, released, old_net, support, state_groups):
-    """Truth table of the difference over its support, as a hexadecimal number
+def difference_table(simulator, reference, net, released, old_net, support):
+    """Truth table of the difference over its support, as a number, or None
 
-    A state bit in the support stands for its state. Rows with more than one
-    such state bit low (hot) are unreachable and give 0, and a row with none
-    takes a state outside the support.
+    The table is taken on two backgrounds of the other leaves: where they
+    differ, the difference depends on more than the support.
     """
-    state_names = {f"cell:{name}:QN": (prefix, name) for prefix, names in state_groups.items() for name in names}
     size = 1 << len(support)
-    table = 0
-    unreachable = set()
+    table = None
     for background in range(2):
         row_values = 0
         for row in range(size):
             setting = {leaf: (row >> index) & 1 for index, leaf in enumerate(support)}
-            hot = [leaf for leaf, bit in setting.items() if leaf in state_names and bit == 0]
-            if len(hot) > 1:
-                unreachable.add(row)
-                continue
-            for prefix, names in state_groups.items():
-                group = [f"cell:{name}:QN" for name in sorted(names)]
-                if not any(leaf in support for leaf in group):
-                    continue
-                chosen = [leaf for leaf in hot if leaf in group]
-                if not chosen:
-                    chosen = [next(leaf for leaf in group if leaf not in support)]
-                for leaf in group:
-                    setting[leaf] = 0 if leaf == chosen[0] else 1
             values = []
             for netlist, top in ((reference, net), (released, old_net)):
                 order, leaves = netlist.cone(top)
@@ -698,14 +783,14 @@ def difference_table(simulator, reference, net, released, old_net, support, stat
                 values.append(local[top] & 1)
             if values[0] ^ values[1]:
                 row_values |= 1 << row
-        if background and row_values != table:
-            raise SystemExit(f"cones.py: the difference at {net} depends on more than {support}")
+        if table is not None and row_values != table:
+            return None
         table = row_values
-    return table, unreachable
+    return table
 
 
-def cubes(table, unreachable, width):
-    """Prime cubes of a table, grown over unreachable rows, as {input: level}"""
+def cubes(table, width):
+    """Prime cubes of a table as {input: level}"""
     rows = [row for row in range(1 << width) if (table >> row) & 1]
     covered = set()
     result = []
@@ -716,7 +801,7 @@ def cubes(table, unreachable, width):
         for index in range(width):
             trial = {k: v for k, v in cube.items() if k != index}
             members = [r for r in range(1 << width) if all((r >> k) & 1 == v for k, v in trial.items())]
-            if all((table >> r) & 1 or r in unreachable for r in members):
+            if all((table >> r) & 1 for r in members):
                 cube = trial
         result.append(cube)
         covered.update(r for r in rows if all((r >> k) & 1 == v for k, v in cube.items()))
