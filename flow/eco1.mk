@@ -69,11 +69,16 @@ ECO1_FUNCTION_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz))) \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
 
-# Rounds of the router's check on the spliced routes (flow/eco1/route.sh)
-ECO_CHECK_ROUNDS ?= 2
+# Rounds of the router's check on the spliced routes (flow/eco1/route.sh),
+# and the margin around each marker that the next round keeps out
+ECO_CHECK_ROUNDS   ?= 4
+ECO_KEEPOUT_UM     ?= 0.02
+ECO_KEEPOUT_LAYERS ?= M3 M4 M5 M6 M7
 
 ECO1_ENV = \
 	ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS) \
+	ECO_KEEPOUT_UM=$(ECO_KEEPOUT_UM) \
+	ECO_KEEPOUT_LAYERS="$(ECO_KEEPOUT_LAYERS)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	PROJECT_ROOT=$(CURDIR) \
 	SDC_FILE=$(CURDIR)/constraints/prc_func.sdc \
@@ -121,8 +126,9 @@ $(ECO1_RESULTS)/8_1_edit.odb: $(ECO1_START) $(ECO1_WORK)/cones.tcl $(ECO1_SCRIPT
 	$(OPENROAD) -exit -no_init -threads $(ECO1_THREADS) -log $(ECO1_LOGS)/8_1_edit.log $(ECO1_SCRIPTS)/edit.tcl
 
 # The changed nets, routed with every other wire held
-$(ECO1_RESULTS)/8_2_route.odb: $(ECO1_RESULTS)/8_1_edit.odb $(ECO1_SCRIPTS)/route.py $(ECO1_SCRIPTS)/route.sh \
-		$(ECO1_SCRIPTS)/splice.py
+ECO1_ROUTE_SCRIPTS = $(addprefix $(ECO1_SCRIPTS)/,route.py route.sh splice.py check.tcl)
+
+$(ECO1_RESULTS)/8_2_route.odb: $(ECO1_RESULTS)/8_1_edit.odb $(ECO1_ROUTE_SCRIPTS)
 	cp $(ECO1_WORK)/edit_nets.txt $(ECO1_WORK)/route_nets.txt
 	$(ECO1_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ ROUTES_DEF=$(ECO1_WORK)/routes.def \
 	DRC_REPORT=$(ECO1_LOGS)/8_2_route_drc.rpt \
@@ -148,10 +154,11 @@ $(ECO1_RESULTS)/8_4_setup.odb: $(ECO1_RESULTS)/8_3_hold.odb
 	$(OPENROAD) -exit -no_init -log $(ECO1_LOGS)/8_4_setup.log $(ECO1_SCRIPTS)/repair.tcl
 
 # Nets of the repair, routed the same way
-$(ECO1_ODB): $(ECO1_RESULTS)/8_4_setup.odb
+$(ECO1_ODB): $(ECO1_RESULTS)/8_4_setup.odb $(ECO1_ROUTE_SCRIPTS)
 	sort -u -o $(ECO1_WORK)/repair_nets.txt $(ECO1_WORK)/repair_nets.txt
 	if [ -s $(ECO1_WORK)/repair_nets.txt ]; then \
 		$(ECO1_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ ROUTES_DEF=$(ECO1_WORK)/repair_routes.def \
+		ECO_EARLIER_NETS=$(ECO1_WORK)/route_nets.txt CROSSING_KIND=placed \
 		DRC_REPORT=$(ECO1_LOGS)/8_5_route_drc.rpt \
 		$(ECO1_SCRIPTS)/route.sh $(ECO1_WORK)/repair_nets.txt $(ECO1_LOGS)/8_5_route.log; \
 	else \

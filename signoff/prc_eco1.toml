@@ -39,17 +39,23 @@ name = "fakeram_256x64"
 # What the ECO keeps of release 1.0
 # ------------------------------------------------------------------------------
 
-# The ten gates are the muxes of the six egress slots' bit 130, whose cones
-# the ECO replaces, and the four flops are the ECO's new registers on the
-# q and half trees. Fill is taken out only under new cells.
+# The thirty gates are the old data inputs of the registers whose reference
+# cones the ECO copies (the six egress slots' bit 130, crc_error and three
+# CRC bits of the status words), left without loads, and the four flops are
+# the ECO's new registers on the q and half trees. Fill is taken out only
+# under new cells.
 [frozen]
 start  = "$start/7_eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_182495_", "_182497_", "_183332_", "_183333_", "_183899_",
-          "_184465_", "_184466_", "_185036_", "_185607_", "_185608_",
+except = ["_146530_", "_146531_", "_146537_", "_182495_", "_182497_",
+          "_183332_", "_183333_", "_183899_", "_184465_", "_184466_",
+          "_185036_", "_185607_", "_185608_", "_192473_", "_192474_",
+          "_192478_", "_192479_", "_192480_", "_192481_", "_192482_",
+          "_192483_", "_192484_", "_192485_", "_192486_", "_192488_",
+          "_192489_", "_192490_", "_192491_", "_192492_", "_192568_",
           "u_egress.words_sample[130]$_DFF_P_", "u_parser.active_bank_seen$_DFF_P_",
           "u_parser.shadow_written$_SDFF_PN0_", "u_parser.status_words[130]$_DFFE_PP_"]
-reason = "ECO 1 is placed on release 1.0's routed database: the removed gates are the old data inputs of the six egress slot registers of status bit 130, which the ECO's cones replace, and the added clock sinks are its four new scan flops"
+reason = "ECO 1 is placed on release 1.0's routed database: the removed gates are the old data cones of the registers whose reference cones the ECO copies, which no load reads any more, and the added clock sinks are its four new scan flops"
 
 [[goal]]
 figure = "cells_moved"

@@ -195,6 +195,8 @@ if {[llength $changed] > 0} {
     if {![dict exists $before [$inst getName]]} {
       puts $channel "added\t[$inst getName]\t[[$inst getMaster] getName]"
     }
+    # The repair's route checks held wires against the cells that it placed
+    puts $channel "placed\t[$inst getName]\t[[$inst getMaster] getName]"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -53,10 +53,14 @@ for name in changed_names:
 # Every wire shape of the block, by net. A net whose wire crosses a new cell
 # on a layer that the cell itself uses (M1, and M2 and V1 in the flops)
 # would short with it, so it is routed again with the changed nets.
+# The edit's route checks its added cells; the repair's route checks the
+# cells that the repair placed (CROSSING_KIND placed), since the ECO's
+# earlier routes were made with the edit's cells in place.
 new_cells = []
+crossing_kind = os.environ.get("CROSSING_KIND", "added")
 for line in open(os.environ["CELL_LIST"]):
     fields = line.rstrip("\n").split("\t")
-    if fields[0] == "added":
+    if fields[0] == crossing_kind:
         inst = block.findInst(fields[1])
         if inst is None or inst.getMaster().getName().startswith(("FILLER", "DECAP")):
             continue
@@ -204,6 +208,21 @@ for row in range(rows):
             odb.dbObstruction_create(block, tech.getDB().getTech().findLayer(name), *box)
         blockages += 1
 report(f"{blockages} blockages on {len(LAYERS)} layers ({elapsed(since)})")
+
+# Markers of the router's check on earlier rounds' splices (check.tcl) are
+# kept out, each on its own layer: the held wire in a marker cannot move
+keepouts = 0
+if os.environ.get("KEEPOUTS") and os.path.exists(os.environ["KEEPOUTS"]):
+    for line in open(os.environ["KEEPOUTS"]):
+        if not line.strip():
+            continue
+        name, *box = line.split()
+        layer = tech.getDB().getTech().findLayer(name)
+        if layer is None or len(box) != 4:
+            sys.exit(f"ECO route: keep-out line not read: {line.strip()}")
+        odb.dbObstruction_create(block, layer, *[int(value) for value in box])
+        keepouts += 1
+    report(f"{keepouts} keep-outs at earlier rounds' markers")
 
 # The released database keeps the router's access points, which the scratch
 # copy no longer matches (the router crashes writing them back)
