@@ -53,25 +53,26 @@ IR and power figures are estimates.
 | Control outputs known after reset       | none unknown        | pass                                    | tests/reset_x          |
 | Hand-off models against flat timing     | within 8 ps an arc  | 5.1 ps worst                            | lib-check              |
 
-Revision 1.1 (run 18, `make eco1-signoff SIGNOFF_FLAGS=--record`, record
-`runs/18_eco1.rst`) gives the figures below on the ECO database. It is not
-signed off (section Status).
+Revision 1.1 (run 19, `make eco1-signoff SIGNOFF_FLAGS=--record`, record
+`runs/19_eco1_proofs.rst`) gives the figures below on the ECO database. It
+is not signed off (section Status).
 
-| Target                                  | Limit               | Measured, run 18 (1.1)                  | Source                 |
+| Target                                  | Limit               | Measured, run 19 (1.1)                  | Source                 |
 |-----------------------------------------|---------------------|-----------------------------------------|------------------------|
-| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.4 ps worst (SS)                     | sign-off slack         |
-| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +4.9 ps worst (FF)                      | sign-off slack         |
-| Skew within each clock, func            | at most 80 ps       | 29.7 / 45.9 / 35.4 ps (core/half/q, SS) | clock_targets          |
-| Insertion delay, `clk_core`             | at most 350 ps      | 279.2 ps (SS)                           | clock_targets          |
+| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.3 ps worst (SS)                     | sign-off slack         |
+| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +3.2 ps worst (FF)                      | sign-off slack         |
+| Skew within each clock, func            | at most 80 ps       | 29.7 / 45.4 / 35.4 ps (core/half/q, SS) | clock_targets          |
+| Insertion delay, `clk_core`             | at most 350 ps      | 280.4 ps (SS)                           | clock_targets          |
 | Cells moved, ECO                        | 0                   | 0                                       | sign-off frozen        |
-| Nets routed again, ECO                  | at most 1,000       | 188                                     | sign-off frozen        |
-| Cells added and removed, ECO            | recorded            | 48 added, 10 removed                    | sign-off frozen        |
-| ECO stage run time                      | none stated         | 1,854 s (`make eco1`)                   | ECO log                |
-| Equivalence with the patched RTL        | every register      | 4 of 14,317 registers differ (open)     | sign-off equiv         |
-| DRC, routing                            | clean               | 28 deck errors, 95 router markers (open)| sign-off drc, routing  |
+| Nets routed again, ECO                  | at most 1,000       | 376                                     | sign-off frozen        |
+| Cells added and removed, ECO            | recorded            | 123 added, 30 removed                   | sign-off frozen        |
+| ECO stage run time                      | none stated         | 4,133 s (`make eco1`)                   | ECO log                |
+| Equivalence with the patched RTL        | every register      | pass, every register                    | sign-off equiv         |
+| DRC, routing                            | clean               | 8 deck errors, 26 router markers (open) | sign-off drc, routing  |
 | LVS                                     | clean               | pass                                    | sign-off lvs           |
+| Mutants of the patched RTL              | 85% / 70%           | 100% / 100% (one proved equivalent)     | sign-off mutants       |
 | Scan shift through 16 chains            | every chain         | pass, 894 to 895 flops a chain          | tests/scan_shift       |
-| Hand-off models against flat timing     | within 8 ps an arc  | pass, late and early arcs               | lib-check              |
+| Hand-off models against flat timing     | within 8 ps an arc  | 5.07 ps worst, late and early arcs      | model-check            |
 
 The static drop maps of the run are `runs/ir_map_vss.png` and
 `runs/ir_map_vdd.png`, drawn by `scripts/ir_map.py` from the sign-off
@@ -126,10 +127,9 @@ ECO's sign-off (`signoff/prc_eco1.toml`), the SLVT share, outline and pins,
 the scan shift and the reset test on the ECO database, and
 `make eco1-views` copies the ECO's models and constraints to `views/eco1`.
 
-CI runs its lanes side by side. A clean clone of commit `96db1a3` (the
-ECO flow of run 18) ran `.ci/run` with an empty HOME in 1,023 s (13
-passed, 0 failed), while the ECO of run 18 ran on the same machine. Commit
-`3d39606` took 815 s on a quiet machine with three lanes.
+CI runs its lanes side by side. A clean clone of commit `1bd3ae9` (the
+ECO flow of run 19) ran `.ci/run` with an empty HOME in 1,017 s (13
+passed, 0 failed), while the ECO of run 19 ran on the same machine.
 
 ## Status
 
@@ -153,13 +153,21 @@ The die is 260.496 x 162.810 um with its core from (2.160, 1.350) to
 From here on, an RTL change needs a reason from a report, a review finding
 or a failing test.
 
-Revision 1.1 (ECO 1, run 18) is not signed off. `make eco1-signoff
-SIGNOFF_FLAGS=--record` on run 18's build ended in SIGNOFF FAIL with 27
-checks passed and equiv, routing and drc failed, and every project script
-passed on the ECO database. The three misses stand in `signoff/pending`
-with their figures, and no release run was made for 1.1. The ECO kept
-every released cell in place (`cells_moved` 0), added 48 cells, removed 10
-and routed 188 nets again (goal at most 1,000).
+Run 19 repeated release 1.0 from a clean clone of commit `f992237`:
+SIGNOFF PASS with 29 checks passed and `rebuilt` 20 of 20, `7_eco.odb`
+byte-identical to runs 17 and 18, and every project script passing
+(2 h 21 min).
+
+Revision 1.1 (ECO 1, run 19) is not signed off. In the same clone at
+commit `1bd3ae9`, `make eco1` and `make eco1-signoff
+SIGNOFF_FLAGS=--record` ended in SIGNOFF FAIL with 27 checks passed,
+routing and drc open, and equiv failed only on its stale pending row
+(every register is equal to the patched RTL's netlist, and the row is
+removed). Every project script passed on the ECO database. The two open
+items stand in `signoff/pending` with their figures, and no release run
+was made for 1.1. The ECO kept every released cell in place (`cells_moved`
+0), added 123 cells, removed 30 and routed 376 nets again (goal at most
+1,000).
 
 Open items and known weaknesses:
 
@@ -182,38 +190,39 @@ Open items and known weaknesses:
   section 4).
 * ECO 1 routes its changed nets in a scratch copy that holds every other
   wire as special wiring, and the router keeps no corner or end-of-line
-  spacing against that wiring. Its own check on the spliced database named
-  99 markers at the ECO's nets after the first route and 59 after the
-  repair route, and routing the named nets again did not converge (99, 109,
-  162 markers). Sign-off of run 18 counts 95 routing markers and 28 corner spacing errors
-  in the deck, all at the ECO's routes.
+  spacing against that wiring. Rounds of the router's check on the
+  spliced database, with keep-outs at the markers above M2 and both nets
+  of an M2 marker routed again, took the markers from 122 to 17 in four
+  rounds of the ECO route, and the repair route ended at 26 (run 19).
+  Sign-off counts 26 routing markers and 8 corner spacing errors in the
+  deck, all at the ECO's routes. The router on the whole database stops
+  with DRT-1231 (seen on a trial ECO database). Routing the block again,
+  the last resort, would route every net against the goal of 1,000 and
+  was not tried.
 * Nets whose wires cross a new cell are found by the cell's outline, not by
-  its shapes, so the repair route of run 18 routed 100 nets again beside
-  its two own nets.
-* The nine clock nets that ECO 1 routes again in run 18 (four leaf nets
-  that gained a new flop, and five in the way of new cells or routes, three
-  of them above the leaf level) are routed on M2 to M7, while the flow
-  keeps clock nets on M4 to M7. The clock targets of run 18 hold
-  (`clk_core` insertion 279.2 ps at SS, skew 29.7 / 45.9 / 35.4 ps, shift skew 59.9 ps).
+  its shapes, so the ECO route of run 19 routed 15 nets again beside its
+  own 247. The repair route now looks only at the cells that the repair
+  placed (none extra in run 19, 100 in run 18).
+* Six leaf clock nets are routed again by ECO 1 in run 19 (nine in run
+  18): those that gained a new flop, and others in the way of new cells or
+  in markers. They are routed on M2 to M7, while the flow keeps clock nets
+  on M4 to M7. The clock targets of run 19 hold (`clk_core` insertion
+  280.4 ps at SS, skew 29.7 / 45.4 / 35.4 ps).
 * Two of ECO 1's four new flops join a scan link of another clock domain
   (a `clk_half` link for `active_bank_seen`, a `clk_core` link for
   `status_words[130]`), and `active_bank_seen` adds 44.9 um of scan wire.
-* ECO 1's XOR differences on the status packet's CRC bytes were found by
-  random simulation, which misses input values that are rare, such as a
-  CRC that comes out zero. Sign-off's equivalence check finds 4 of 14,317
-  registers different from the patched RTL's netlist (`crc_error`,
-  `status_words[142]`, `[146]` and `[151]`), so 1.1 is not proved equal to
-  its RTL, although its bench, its gate simulation and `rtl` pass.
-* A mutant of the patched parser that samples the registered flag in place
-  of the flag with the bank change applied survives the ECO's bench. It
-  differs only when a status command executes in the one `clk_q` cycle
-  after `rst_core_n` changes the active bank, which the bench cannot place
-  from outside. Sign-off's own draw of 30 and 20 mutants was caught in full.
-* Run 18 is not the clean run of one release commit that the release
-  needs: release 1.0 was rebuilt from a clean clone of `d6c0284`, and the
-  ECO, its views and its sign-off ran on that build after the checkout was
-  moved to the later commits, which change no input of release 1.0's
-  stages. No `signoff run signoff/prc_eco1.toml --release` was run.
+* ECO 1's patch finder proves what it writes with yices, but it looks for
+  changes with rare values only in registers whose reference cone reads a
+  new register; a change elsewhere that random simulation misses would
+  show only in sign-off's equivalence check. Its proofs run one after
+  another and take most of its 15 min.
+* Run 19 is one clone, not one release commit: release 1.0 was built at
+  `f992237`, and the checkout was then moved to `1bd3ae9` for the ECO,
+  which changes no input of release 1.0's stages (make found them up to
+  date). The ECO's sign-off ran with the views of `959b83e` in place. No
+  `signoff run signoff/prc_eco1.toml --release` was run.
+* The hold slack of 1.1 is +3.2 ps at FF, against +7.3 ps in 1.0: the
+  repair leaves the ECO's own paths with its 3 ps margin.
 * The bench never toggles `scan_clk`. It checks that the block stands still
   on a still `scan_clk` in scan mode, not that it runs on it. Shift itself
   is simulated on the routed netlist by `tests/scan_shift`.
@@ -221,12 +230,13 @@ Open items and known weaknesses:
 ## Revisions
 
 The slice has two revisions. Revision 1.1 is built from the released
-database of 1.0 by `make eco1` (run 18, record `runs/18_eco1.rst`).
+database of 1.0 by `make eco1` (run 19, record `runs/19_eco1_proofs.rst`;
+run 18, record `runs/18_eco1.rst`, was the first attempt).
 
 | Revision | Change                                                              | Commit    | Run | Verdict |
 |----------|---------------------------------------------------------------------|-----------|-----|---------|
 | 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 | SIGNOFF PASS, released |
-| 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `69cb166` | 18 | SIGNOFF FAIL: 27 passed, failed equiv, routing, drc; not released |
+| 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `1bd3ae9`, views `959b83e` | 19 (first tried in 18) | SIGNOFF FAIL: 27 passed, routing and drc open; not released |
 
 ## Release
 
