@@ -224,9 +224,20 @@ in run 18.
    Router markers / deck errors   0 / 0            95 / 28          26 / 8
    ============================== ================ ================ ================
 
+The checkout was then moved to ``8a3d170`` (this record, the views and
+the pending file without the equiv row), and ``signoff run
+signoff/prc_eco1.toml --record`` ran again on the same build, 07:16 to
+07:52, beside CI:
+
+.. code-block:: none
+
+   PASS  equiv        6 of 6 items passed, 583 s
+   SIGNOFF OPEN prc_eco1 (not signed off): 28 passed; open: routing, drc; not applicable: antenna, levels, faults, record
+
 No ``signoff run signoff/prc_eco1.toml --release`` was made, since routing
 and DRC are open. ``--record`` wrote the ECO's figures to
-``runs/signoff.csv``, which is committed with this record.
+``runs/signoff.csv``, which is committed with this record, and the second
+run left it unchanged.
 
 7 Open
 ======

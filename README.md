@@ -127,9 +127,10 @@ ECO's sign-off (`signoff/prc_eco1.toml`), the SLVT share, outline and pins,
 the scan shift and the reset test on the ECO database, and
 `make eco1-views` copies the ECO's models and constraints to `views/eco1`.
 
-CI runs its lanes side by side. A clean clone of commit `1bd3ae9` (the
-ECO flow of run 19) ran `.ci/run` with an empty HOME in 1,017 s (13
-passed, 0 failed), while the ECO of run 19 ran on the same machine.
+CI runs its lanes side by side. A clean clone of commit `8a3d170` (run
+19's record) ran `.ci/run` with an empty HOME in 1,391 s (13 passed, 0
+failed), beside a sign-off run of the ECO. Commit `1bd3ae9` took 1,017 s
+beside the ECO stage.
 
 ## Status
 
@@ -161,9 +162,11 @@ byte-identical to runs 17 and 18, and every project script passing
 Revision 1.1 (ECO 1, run 19) is not signed off. In the same clone at
 commit `1bd3ae9`, `make eco1` and `make eco1-signoff
 SIGNOFF_FLAGS=--record` ended in SIGNOFF FAIL with 27 checks passed,
-routing and drc open, and equiv failed only on its stale pending row
-(every register is equal to the patched RTL's netlist, and the row is
-removed). Every project script passed on the ECO database. The two open
+routing and drc open, and equiv failed only on its stale pending row.
+With the row removed, `signoff run signoff/prc_eco1.toml --record` at
+commit `8a3d170` on the same build ended in SIGNOFF OPEN with 28 checks
+passed (equiv 6 of 6) and routing and drc open. Every project script
+passed on the ECO database. The two open
 items stand in `signoff/pending` with their figures, and no release run
 was made for 1.1. The ECO kept every released cell in place (`cells_moved`
 0), added 123 cells, removed 30 and routed 376 nets again (goal at most
@@ -236,7 +239,7 @@ run 18, record `runs/18_eco1.rst`, was the first attempt).
 | Revision | Change                                                              | Commit    | Run | Verdict |
 |----------|---------------------------------------------------------------------|-----------|-----|---------|
 | 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 | SIGNOFF PASS, released |
-| 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `1bd3ae9`, views `959b83e` | 19 (first tried in 18) | SIGNOFF FAIL: 27 passed, routing and drc open; not released |
+| 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `1bd3ae9`, views `959b83e` | 19 (first tried in 18) | SIGNOFF OPEN at `8a3d170`: 28 passed, routing and drc open; not released |
 
 ## Release
 
