@@ -71,7 +71,7 @@ ECO1_FUNCTION_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,\
 
 # Rounds of the router's check on the spliced routes (flow/eco1/route.sh),
 # and the margin around each marker that the next round keeps out
-ECO_CHECK_ROUNDS   ?= 4
+ECO_CHECK_ROUNDS   ?= 6
 ECO_KEEPOUT_UM     ?= 0.02
 ECO_KEEPOUT_LAYERS ?= M3 M4 M5 M6 M7
 
@@ -158,7 +158,8 @@ $(ECO1_ODB): $(ECO1_RESULTS)/8_4_setup.odb $(ECO1_ROUTE_SCRIPTS)
 	sort -u -o $(ECO1_WORK)/repair_nets.txt $(ECO1_WORK)/repair_nets.txt
 	if [ -s $(ECO1_WORK)/repair_nets.txt ]; then \
 		$(ECO1_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ ROUTES_DEF=$(ECO1_WORK)/repair_routes.def \
-		ECO_EARLIER_NETS=$(ECO1_WORK)/route_nets.txt CROSSING_KIND=placed \
+		ECO_EARLIER_NETS=$(ECO1_WORK)/route_nets.txt ECO_EARLIER_KEEPOUTS=$(ECO1_WORK)/route_nets_keepouts.txt \
+		CROSSING_KIND=placed \
 		DRC_REPORT=$(ECO1_LOGS)/8_5_route_drc.rpt \
 		$(ECO1_SCRIPTS)/route.sh $(ECO1_WORK)/repair_nets.txt $(ECO1_LOGS)/8_5_route.log; \
 	else \

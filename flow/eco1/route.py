@@ -264,7 +264,7 @@ if violations:
         out.write("".join(f"{name}\n" for name in sorted(blocking)))
     odb.write_db(tech.getDB(), output_odb.replace(".odb", "_scratch_failed.odb"))
     report(f"{violations} violations, {len(blocking)} held nets in them: {' '.join(sorted(blocking))}")
-    sys.exit(3 if blocking else 1)
+    sys.exit(3 if blocking else 4)
 # Only the changed nets, with the cells that they connect, go to the DEF
 for inst in block.getInsts():
     inst.setDoNotTouch(False)

@@ -4,7 +4,8 @@
 # ==============================================================================
 # route.sh NETS LOG, with INPUT_ODB, OUTPUT_ODB, ROUTES_DEF and DRC_REPORT
 # set. ECO_EARLIER_NETS names files of nets that an earlier route of the ECO
-# changed, whose markers count too.
+# changed, whose markers count too, and ECO_EARLIER_KEEPOUTS the keep-outs
+# that it left.
 #
 # The scratch copy (route.py) holds other nets as special wiring, against
 # which the router keeps no corner or end-of-line spacing. After each splice
@@ -24,7 +25,9 @@ markers=${base}_markers.txt
 keepouts=${base}_keepouts.txt
 round_nets=${base}_round.txt
 input=$INPUT_ODB
-: > $keepouts
+# Keep-outs of an earlier route of the ECO (ECO_EARLIER_KEEPOUTS) stay, so
+# that the nets in their markers are not routed back into them
+cat ${ECO_EARLIER_KEEPOUTS:-/dev/null} > $keepouts
 : > $log
 sort -u $nets -o $round_nets
 
@@ -51,7 +54,7 @@ while [ $round -le $rounds ]; do
     sort -u -o $round_nets $round_nets
     blocked=$((blocked + 1))
     continue
-  elif [ $status -eq 1 ] && [ $blocked -eq 0 ]; then
+  elif [ $status -eq 4 ] && [ $blocked -eq 0 ]; then
     # Violations among the changed nets alone get the full iterations
     blocked=1
     continue
