@@ -154,7 +154,7 @@ $(ECO1_RESULTS)/8_4_setup.odb: $(ECO1_RESULTS)/8_3_hold.odb
 	$(OPENROAD) -exit -no_init -log $(ECO1_LOGS)/8_4_setup.log $(ECO1_SCRIPTS)/repair.tcl
 
 # Nets of the repair, routed the same way
-$(ECO1_ODB): $(ECO1_RESULTS)/8_4_setup.odb $(ECO1_ROUTE_SCRIPTS)
+$(ECO1_RESULTS)/8_5_route.odb: $(ECO1_RESULTS)/8_4_setup.odb $(ECO1_ROUTE_SCRIPTS)
 	sort -u -o $(ECO1_WORK)/repair_nets.txt $(ECO1_WORK)/repair_nets.txt
 	if [ -s $(ECO1_WORK)/repair_nets.txt ]; then \
 		$(ECO1_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ ROUTES_DEF=$(ECO1_WORK)/repair_routes.def \
@@ -165,6 +165,21 @@ $(ECO1_ODB): $(ECO1_RESULTS)/8_4_setup.odb $(ECO1_ROUTE_SCRIPTS)
 	else \
 		echo "ECO: the repair changed nothing"; cp $< $@; \
 	fi
+
+# Wire ends of the ECO's nets extended where the router's check finds a
+# corner spacing marker at them, the check of the apply phase in a session
+# of its own (flow/eco1/ends.py)
+ECO1_ENDS_ENV = ECO_ROUTE_THREADS=$(ECO1_THREADS) CHECK_DIR=$(ECO1_LOGS) ENDS_FILE=$(ECO1_WORK)/ends.txt \
+	ECO_NETS="$(ECO1_WORK)/route_nets.txt $(ECO1_WORK)/repair_nets.txt"
+
+$(ECO1_ODB): $(ECO1_RESULTS)/8_5_route.odb $(ECO1_SCRIPTS)/ends.py
+	$(ECO1_ENDS_ENV) ENDS_PHASE=find INPUT_ODB=$< \
+		$(OPENROAD) -python -no_splash -exit $(ECO1_SCRIPTS)/ends.py > $(ECO1_LOGS)/8_6_ends_find.log 2>&1 \
+		|| { tail -20 $(ECO1_LOGS)/8_6_ends_find.log; exit 1; }
+	$(ECO1_ENDS_ENV) ENDS_PHASE=apply INPUT_ODB=$< OUTPUT_ODB=$@ \
+		$(OPENROAD) -python -no_splash -exit $(ECO1_SCRIPTS)/ends.py > $(ECO1_LOGS)/8_6_ends.log 2>&1 \
+		|| { tail -20 $(ECO1_LOGS)/8_6_ends.log; exit 1; }
+	grep -h '^ECO ends: check\|^ECO ends: .* extensions' $(ECO1_LOGS)/8_6_ends_find.log $(ECO1_LOGS)/8_6_ends.log
 
 # ------------------------------------------------------------------------------
 # Views of the ECO database
