@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  121.276  early  104.098  u_parser/buffer_lanes[0].bytes[35][0]$_DFFE_PP_/CLK
-#   clk_half  late  125.770  early  107.141  lanes[4].u_lane/d2_q[7]$_DFFE_PP_/CLK
-#   clk_core  late  179.341  early  152.129  units[0].u_unit/finished[15]$_DFFE_PP_/CLK
+#   clk_q     late  121.238  early  104.113  lanes[7].u_lane/fifo_slot[2][20]$_DFFE_PP_/CLK
+#   clk_half  late  125.988  early  106.934  u_egress/slot_data[1][161]$_DFFE_PP_/CLK
+#   clk_core  late  179.580  early  152.344  units[0].u_unit/finished[15]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1721.276  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 204.098   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1478.724  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -104.098  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1721.238  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 204.113   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1478.762  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -104.113  [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 584.230   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -107.141  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 835.770   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 107.141   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 584.012   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -106.934  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 835.988   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 106.934   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1015.770  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 107.141   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 764.230   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -107.141  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1015.988  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 106.934   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 764.012   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -106.934  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 629.341   [get_ports div_sync]
-set_input_delay -clock clk_core -min 152.129   [get_ports div_sync]
+set_input_delay -clock clk_core -max 629.580   [get_ports div_sync]
+set_input_delay -clock clk_core -min 152.344   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

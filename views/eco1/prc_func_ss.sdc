@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  177.385  early  150.832  lanes[1].u_lane/fifo_slot[4][15]$_DFFE_PP_/CLK
-#   clk_half  late  183.235  early  155.979  lanes[0].u_lane/x2_q[1]$_DFF_P_/CLK
-#   clk_core  late  270.498  early  226.416  units[1].u_unit/reduced[166]$_DFF_P_/CLK
+#   clk_q     late  177.423  early  150.757  u_ingress/fifo_vector[37]$_DFFE_PP_/CLK
+#   clk_half  late  183.245  early  155.981  lanes[6].u_lane/phase[24]$_SDFFE_PN0P_/CLK
+#   clk_core  late  270.793  early  226.681  units[1].u_unit/reduced[166]$_DFF_P_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1777.385  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 250.832   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1422.615  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -150.832  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1777.423  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 250.757   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1422.577  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -150.757  [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 526.765   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -155.979  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 893.235   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 155.979   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 526.755   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -155.981  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 893.245   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 155.981   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1073.235  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 155.979   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 706.765   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -155.979  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1073.245  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 155.981   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 706.755   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -155.981  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 720.498   [get_ports div_sync]
-set_input_delay -clock clk_core -min 226.416   [get_ports div_sync]
+set_input_delay -clock clk_core -max 720.793   [get_ports div_sync]
+set_input_delay -clock clk_core -min 226.681   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  140.287  early  119.880  lanes[2].u_lane/fifo_slot[5][13]$_DFFE_PP_/CLK
-#   clk_half  late  144.983  early  123.431  lanes[6].u_lane/filled$_SDFFE_PN0P_/CLK
-#   clk_core  late  210.568  early  177.453  units[1].u_unit/high_a[0][17]$_DFFE_PP_/CLK
+#   clk_q     late  140.165  early  119.974  lanes[4].u_lane/fifo_slot[2][19]$_DFFE_PP_/CLK
+#   clk_half  late  144.994  early  123.432  lanes[0].u_lane/tau_active[10]$_SDFFE_PN0P_/CLK
+#   clk_core  late  210.824  early  177.685  units[1].u_unit/high_a[0][17]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1740.287  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 219.880   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1459.713  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -119.880  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1740.165  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 219.974   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1459.835  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -119.974  [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 565.017   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -123.431  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 854.983   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 123.431   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 565.006   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -123.432  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 854.994   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 123.432   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1034.983  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 123.431   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 745.017   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -123.431  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1034.994  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 123.432   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 745.006   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -123.432  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 660.568   [get_ports div_sync]
-set_input_delay -clock clk_core -min 177.453   [get_ports div_sync]
+set_input_delay -clock clk_core -max 660.824   [get_ports div_sync]
+set_input_delay -clock clk_core -min 177.685   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -10,7 +10,7 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   scan_clk  late  303.353  early  253.890  u_egress/words_sample[60]$_DFF_P_/CLK
+#   scan_clk  late  302.384  early  254.935  lanes[1].u_lane/fifo_slot[3][6]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -63,10 +63,10 @@ set_load 5 [all_outputs]
 
 # The tester drives every input 1 ns after its clock edge and samples every
 # output 4 ns before the next one
-set_input_delay  -clock scan_clk -max 4303.353  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock scan_clk -min 1253.890  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_output_delay -clock scan_clk -max 3696.647  [all_outputs]
-set_output_delay -clock scan_clk -min -253.890  [all_outputs]
+set_input_delay  -clock scan_clk -max 4302.384  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock scan_clk -min 1254.935  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_output_delay -clock scan_clk -max 3697.616  [all_outputs]
+set_output_delay -clock scan_clk -min -254.935  [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Resets
