@@ -19,11 +19,11 @@ prc_eco1,core_area_um2,41016.3
 prc_eco1,die_area_um2,42411.4
 prc_eco1,excepted_endpoints,12
 prc_eco1,exceptions,11
-prc_eco1,hold_slack_ns,0.003235
+prc_eco1,hold_slack_ns,0.003228
 prc_eco1,max_delays_ns,16.2223
 prc_eco1,period_ns,0.8889
-prc_eco1,power_mw,97.3588
+prc_eco1,power_mw,97.3589
 prc_eco1,setup_slack_ns,0.021315
 prc_eco1,synth_cells,106171
 prc_eco1,timed_endpoints,59498
-prc_eco1,wire_length_um,562524
+prc_eco1,wire_length_um,562541
