@@ -141,7 +141,7 @@ The shadow bank written bit (interface specification, section 10.2) was
 reviewed before it was made, by working cases through the change and its
 ECO flow. The table lists each fault found and its fix, with the test or run
 that covers it. The ECO's bench runs are those of the patched bench on the
-patched RTL in sign-off of the ECO configuration, runs 18 and 19.
+patched RTL in sign-off of the ECO configuration, runs 18 to 20.
 
 .. table:: ECO 1 review findings
 
@@ -152,23 +152,24 @@ patched RTL in sign-off of the ECO configuration, runs 18 and 19.
          swap pending, leaves the bit wrong if it is           changes (a swap that applies, or           bank 1 active clears it, with bank 0
          cleared when the bank command executes,               ``rst_core_n`` making bank 0 active), not  active keeps it, and a dropped swap
          since ``rst_core_n`` can drop a swap that             when the bank command executes.            keeps or clears it by the bank that
-         has not applied.                                                                                 stays active (runs 18 and 19, pass).
+         has not applied.                                                                                 stays active (runs 18 to 20, pass).
    DR-19 An ECO configuration that changes only       high     The ECO configuration has a design file    Sign-off ``design``, ``bench`` and
          ``files.synth`` judges the 1.0 RTL and                of its own, which names the patched RTL,   ``rtl`` of the ECO configuration
-         bench, so ``rtl`` fails and no new case is            bench and model.                           (runs 18, 19, pass). The patched bench
+         bench, so ``rtl`` fails and no new case is            bench and model.                           (runs 18 to 20, pass). The patched bench
          tested.                                                                                          fails 8 of its 12 runs on the 1.0
                                                                                                           RTL (23 misses).
-   DR-20 Routing only what changed has no way round   high     The changed nets are routed in a scratch   No DRT-1231 in runs 18 and 19, 376
-         DRT-1231 on a pin that no change touches.             copy that holds the neighbourhood of their nets rerouted in run 19. Sign-off
-                                                               pins, with every other wire held as        ``lvs`` passes, ``routing`` and
-                                                               special wiring, spliced back, and checked  ``drc`` stay open with 26 markers and
-                                                               by the router in rounds with keep-outs.    8 corner spacing errors against the
-                                                                                                          held wires (run 19, open).
+   DR-20 Routing only what changed has no way round   high     The changed nets are routed in a scratch   No DRT-1231 in runs 18 to 20, 389
+         DRT-1231 on a pin that no change touches.             copy that holds the neighbourhood of their nets rerouted in run 20. Run 19 left
+                                                               pins, with every other wire held as        26 router markers and 8 deck errors
+                                                               special wiring, spliced back, and checked  against the held wires; in run 20 the
+                                                               by the router in rounds with keep-outs;    ends stage cleared the last 30, and
+                                                               ECO wire ends left in corner spacing       sign-off ``routing``, ``drc`` and
+                                                               markers are extended past the other end.   ``lvs`` pass (run 20, pass).
    DR-21 New flops on the nearest chain break the     medium   Each new flop joins its own chain of the   ``tests/scan_shift``: 16 chains of 894
-         shift test's balance of one flop.                     shorter length, after the link that it     to 895 flops (runs 18 and 19, pass).
+         shift test's balance of one flop.                     shorter length, after the link that it     to 895 flops (runs 18 to 20, pass).
                                                                lengthens least.
    DR-22 A request merged across a swap returns the   low      Stated in the interface specification,     ``test=status``: request, swap and
          bit from before the swap.                             section 10.2, as for the counters.         request with the egress stalled give
                                                                                                           one packet with the bits from before
-                                                                                                          the swap (runs 18 and 19, pass).
+                                                                                                          the swap (runs 18 to 20, pass).
    ===== ============================================ ======== ========================================== ======================================

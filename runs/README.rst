@@ -49,6 +49,8 @@ min 40 s, and both checks passed.
    ``18_eco1`` (ECO 1)         ECO GDS       21.4     0.0      4.9       0           123 n/a
    ``19_eco1_proofs`` (1.0)    release       21.2     0.0      7.3       0           0   14,907
    ``19_eco1_proofs`` (ECO 1)  ECO GDS       21.3     0.0      3.2       0           34  n/a
+   ``20_eco1_ends`` (1.0)      release       21.2     0.0      7.3       0           0   14,907
+   ``20_eco1_ends`` (ECO 1)    ECO GDS       21.3     0.0      3.2       0           0   n/a
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands
@@ -110,7 +112,7 @@ figures, recorded from its clean checkout.
    ``cross_ratio.rst``           ``scripts/cross_ratio.tcl``
    ``clock_targets_*.txt``       ``scripts/clock_targets.tcl``, one mode and corner a file
    ``../views/*``                ``make views``: the hand-off LEF, Liberty, SDC and pin order
-   ``eco1/cross_ratio.rst``      ``scripts/cross_ratio.tcl`` on the ECO database (run 19)
-   ``eco1/clock_targets_*.txt``  ``scripts/clock_targets.tcl`` on the ECO database (run 19)
-   ``../views/eco1/*``           ``make eco1-views``: the ECO's Liberty and SDC (run 19)
+   ``eco1/cross_ratio.rst``      ``scripts/cross_ratio.tcl`` on the ECO database (run 20)
+   ``eco1/clock_targets_*.txt``  ``scripts/clock_targets.tcl`` on the ECO database (run 20)
+   ``../views/eco1/*``           ``make eco1-views``: the ECO's Liberty and SDC (run 20)
    ============================= ==============================================================

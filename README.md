@@ -53,23 +53,22 @@ IR and power figures are estimates.
 | Control outputs known after reset       | none unknown        | pass                                    | tests/reset_x          |
 | Hand-off models against flat timing     | within 8 ps an arc  | 5.1 ps worst                            | lib-check              |
 
-Revision 1.1 (run 19, `make eco1-signoff SIGNOFF_FLAGS=--record`, record
-`runs/19_eco1_proofs.rst`) gives the figures below on the ECO database. It
-is not signed off (section Status).
+Revision 1.1 (run 20, `make eco1-signoff SIGNOFF_FLAGS=--record`, record
+`runs/20_eco1_ends.rst`) gives the figures below on the ECO database, where
+sign-off ended in SIGNOFF PASS with 30 checks passed.
 
-| Target                                  | Limit               | Measured, run 19 (1.1)                  | Source                 |
+| Target                                  | Limit               | Measured, run 20 (1.1)                  | Source                 |
 |-----------------------------------------|---------------------|-----------------------------------------|------------------------|
 | Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.3 ps worst (SS)                     | sign-off slack         |
 | Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +3.2 ps worst (FF)                      | sign-off slack         |
-| Skew within each clock, func            | at most 80 ps       | 29.7 / 45.4 / 35.4 ps (core/half/q, SS) | clock_targets          |
-| Insertion delay, `clk_core`             | at most 350 ps      | 280.4 ps (SS)                           | clock_targets          |
+| Skew within each clock, func            | at most 80 ps       | 29.7 / 45.5 / 35.4 ps (core/half/q, SS) | clock_targets          |
+| Insertion delay, `clk_core`             | at most 350 ps      | 280.7 ps (SS)                           | clock_targets          |
 | Cells moved, ECO                        | 0                   | 0                                       | sign-off frozen        |
-| Nets routed again, ECO                  | at most 1,000       | 376                                     | sign-off frozen        |
+| Nets routed again, ECO                  | at most 1,000       | 389                                     | sign-off frozen        |
 | Cells added and removed, ECO            | recorded            | 123 added, 30 removed                   | sign-off frozen        |
-| ECO stage run time                      | none stated         | 4,133 s (`make eco1`)                   | ECO log                |
+| ECO stage run time                      | none stated         | 4,874 s (`make eco1`)                   | ECO log                |
 | Equivalence with the patched RTL        | every register      | pass, every register                    | sign-off equiv         |
-| DRC, routing                            | clean               | 8 deck errors, 26 router markers (open) | sign-off drc, routing  |
-| LVS                                     | clean               | pass                                    | sign-off lvs           |
+| DRC, LVS, routing                       | clean               | pass                                    | sign-off drc, lvs, routing |
 | Mutants of the patched RTL              | 85% / 70%           | 100% / 100% (one proved equivalent)     | sign-off mutants       |
 | Scan shift through 16 chains            | every chain         | pass, 894 to 895 flops a chain          | tests/scan_shift       |
 | Hand-off models against flat timing     | within 8 ps an arc  | 5.07 ps worst, late and early arcs      | model-check            |
@@ -127,14 +126,15 @@ ECO's sign-off (`signoff/prc_eco1.toml`), the SLVT share, outline and pins,
 the scan shift and the reset test on the ECO database, and
 `make eco1-views` copies the ECO's models and constraints to `views/eco1`.
 
-CI runs its lanes side by side. A clean clone of commit `8a3d170` (run
-19's record) ran `.ci/run` with an empty HOME in 1,391 s (13 passed, 0
-failed), beside a sign-off run of the ECO. Commit `1bd3ae9` took 1,017 s
-beside the ECO stage.
+CI runs its lanes side by side. A clean clone of commit `60f0434` (run
+20's release commit of 1.1) ran `.ci/run` with an empty HOME in 1,113 s
+(13 passed, 0 failed), beside the release run of 1.1. Commit `934c752`
+took 1,043 s beside the ECO stage.
 
 ## Status
 
-The block is signed off and released as version 1.0 (below). Run 17's
+The block is signed off and released as version 1.0 (below), and
+revision 1.1 as version 1.1 (run 20, below). Run 17's
 `make signoff` from a clean checkout ended in SIGNOFF PASS with every
 project script passing, its `signoff run --release` on the same build
 ended in SIGNOFF PASS with nothing open, and `signoff/pending` holds no
@@ -154,23 +154,26 @@ The die is 260.496 x 162.810 um with its core from (2.160, 1.350) to
 From here on, an RTL change needs a reason from a report, a review finding
 or a failing test.
 
-Run 19 repeated release 1.0 from a clean clone of commit `f992237`:
+Run 20 repeated release 1.0 from a clean clone of commit `6fee16c`:
 SIGNOFF PASS with 29 checks passed and `rebuilt` 20 of 20, `7_eco.odb`
-byte-identical to runs 17 and 18, and every project script passing
-(2 h 21 min).
+byte-identical to runs 17 to 19, and every project script passing
+(2 h 47 min, beside other runs).
 
-Revision 1.1 (ECO 1, run 19) is not signed off. In the same clone at
-commit `1bd3ae9`, `make eco1` and `make eco1-signoff
-SIGNOFF_FLAGS=--record` ended in SIGNOFF FAIL with 27 checks passed,
-routing and drc open, and equiv failed only on its stale pending row.
-With the row removed, `signoff run signoff/prc_eco1.toml --record` at
-commit `8a3d170` on the same build ended in SIGNOFF OPEN with 28 checks
-passed (equiv 6 of 6) and routing and drc open. Every project script
-passed on the ECO database. The two open
-items stand in `signoff/pending` with their figures, and no release run
-was made for 1.1. The ECO kept every released cell in place (`cells_moved`
-0), added 123 cells, removed 30 and routed 376 nets again (goal at most
-1,000).
+Revision 1.1 (ECO 1, run 20) is signed off. In the same clone, with the
+checkout moved to the ECO's commit `934c752` (make found every stage of
+1.0 up to date), `make eco1` ran the ECO from the released database to
+GDS in 4,874 s. Its route leaves the ECO's own wire ends within the corner
+spacing of other wires, since the scratch copy holds them as special
+wiring, and a last stage extends each such end past the other wire's end
+(30 extensions, no marker left). `make eco1-signoff SIGNOFF_FLAGS=--record`
+at `e9162cf` with the views of `374e741` in place ended in SIGNOFF PASS
+with 30 checks passed, routing and DRC clean, and every project script
+passing on the ECO database. On the same build, `signoff run
+signoff/prc_eco1.toml --release` at `60f0434` (those views and the run's
+figures) ended in SIGNOFF PASS with 31 checks passed and nothing open. The
+ECO kept every released
+cell in place (`cells_moved` 0), added 123 cells, removed 30 and routed 389
+nets again (goal at most 1,000).
 
 Open items and known weaknesses:
 
@@ -193,24 +196,30 @@ Open items and known weaknesses:
   section 4).
 * ECO 1 routes its changed nets in a scratch copy that holds every other
   wire as special wiring, and the router keeps no corner or end-of-line
-  spacing against that wiring. Rounds of the router's check on the
-  spliced database, with keep-outs at the markers above M2 and both nets
-  of an M2 marker routed again, took the markers from 122 to 17 in four
-  rounds of the ECO route, and the repair route ended at 26 (run 19).
-  Sign-off counts 26 routing markers and 8 corner spacing errors in the
-  deck, all at the ECO's routes. The router on the whole database stops
-  with DRT-1231 (seen on a trial ECO database). Routing the block again,
-  the last resort, would route every net against the goal of 1,000 and
-  was not tried.
+  spacing against that wiring. Six rounds of the router's check on the
+  spliced database do not converge (ECO route 122, 59, 50, 17, 22, 20;
+  repair route 23, 20, 11, 15, 16, 30 markers in run 20). The ends stage
+  clears corner spacing markers only: all 30 in run 20, all 23 of run
+  19's, but an end-of-line marker (3 between two ECO nets in run 19's
+  database) would stay, for sign-off's routing check to find. Holding the
+  near nets as ordinary FIXED wires, against which the router keeps every
+  rule, stopped the router with DRT-1231 on pins of held nets in every
+  pass that was tried (run 20's record, section 2). Routing the block
+  again, the last resort, would route every net against the goal of 1,000
+  and was not tried.
+* The ends stage appends each extension as a path of its own, 12 to 45 nm
+  long on M2 or M3 (30 in run 20), that overlaps the wire's end. It reads
+  the router's RECT patches from a DEF of the database, since odb's path
+  iterator leaves them out.
 * Nets whose wires cross a new cell are found by the cell's outline, not by
-  its shapes, so the ECO route of run 19 routed 15 nets again beside its
-  own 247. The repair route now looks only at the cells that the repair
-  placed (none extra in run 19, 100 in run 18).
-* Six leaf clock nets are routed again by ECO 1 in run 19 (nine in run
-  18): those that gained a new flop, and others in the way of new cells or
-  in markers. They are routed on M2 to M7, while the flow keeps clock nets
-  on M4 to M7. The clock targets of run 19 hold (`clk_core` insertion
-  280.4 ps at SS, skew 29.7 / 45.4 / 35.4 ps).
+  its shapes, so the ECO route routes 15 nets again beside its own 247
+  (runs 19 and 20). The repair route looks only at the cells that the
+  repair placed (none extra in runs 19 and 20, 100 in run 18).
+* Six leaf clock nets are routed again by ECO 1 in runs 19 and 20 (nine in
+  run 18): those that gained a new flop, and others in the way of new
+  cells or in markers. They are routed on M2 to M7, while the flow keeps
+  clock nets on M4 to M7. The clock targets of run 20 hold (`clk_core`
+  insertion 280.7 ps at SS, skew 29.7 / 45.5 / 35.4 ps).
 * Two of ECO 1's four new flops join a scan link of another clock domain
   (a `clk_half` link for `active_bank_seen`, a `clk_core` link for
   `status_words[130]`), and `active_bank_seen` adds 44.9 um of scan wire.
@@ -219,11 +228,11 @@ Open items and known weaknesses:
   new register; a change elsewhere that random simulation misses would
   show only in sign-off's equivalence check. Its proofs run one after
   another and take most of its 15 min.
-* Run 19 is one clone, not one release commit: release 1.0 was built at
-  `f992237`, and the checkout was then moved to `1bd3ae9` for the ECO,
-  which changes no input of release 1.0's stages (make found them up to
-  date). The ECO's sign-off ran with the views of `959b83e` in place. No
-  `signoff run signoff/prc_eco1.toml --release` was run.
+* Run 20 is one clone, not one release commit: release 1.0 was built at
+  `6fee16c`, and the checkout was then moved to the ECO's commits
+  (`045dd7f`, `934c752`), which change no input of release 1.0's stages
+  (make found them up to date); the ECO's sign-off ran at `e9162cf` with
+  the views of `374e741` in place, and the release run at `60f0434`.
 * The hold slack of 1.1 is +3.2 ps at FF, against +7.3 ps in 1.0: the
   repair leaves the ECO's own paths with its 3 ps margin.
 * The bench never toggles `scan_clk`. It checks that the block stands still
@@ -233,13 +242,14 @@ Open items and known weaknesses:
 ## Revisions
 
 The slice has two revisions. Revision 1.1 is built from the released
-database of 1.0 by `make eco1` (run 19, record `runs/19_eco1_proofs.rst`;
-run 18, record `runs/18_eco1.rst`, was the first attempt).
+database of 1.0 by `make eco1` (run 20, record `runs/20_eco1_ends.rst`;
+runs 18 and 19, records `runs/18_eco1.rst` and `runs/19_eco1_proofs.rst`,
+left routing open).
 
 | Revision | Change                                                              | Commit    | Run | Verdict |
 |----------|---------------------------------------------------------------------|-----------|-----|---------|
-| 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 | SIGNOFF PASS, released |
-| 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `1bd3ae9`, views `959b83e` | 19 (first tried in 18) | SIGNOFF OPEN at `8a3d170`: 28 passed, routing and drc open; not released |
+| 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 to 20 | SIGNOFF PASS, released |
+| 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `60f0434` (ECO flow `934c752`, views `374e741`) | 20 (tried in 18 and 19) | SIGNOFF PASS, `--release` with nothing open; released |
 
 ## Release
 
@@ -282,3 +292,20 @@ Known weaknesses of the release, with their figures:
   about 50,000.
 * On DRT-1231 the ECO stage routes the whole block again, 2,028 s of
   detailed routing in run 17, where a local repair would do.
+
+Version 1.1 of the slice is summarized below.
+
+| Item               | Value                                                                  |
+|--------------------|------------------------------------------------------------------------|
+| Version            | 1.1 (functional ECO 1 on version 1.0's routed database)                |
+| Commit             | `60f0434` (the release run's checkout), with run 20's record after it   |
+| Run                | 20, record `runs/20_eco1_ends.rst`                                      |
+| Build              | in one clone: `make signoff SIGNOFF_FLAGS=--record` at `6fee16c` (1.0, SIGNOFF PASS, 2 h 47 min), then `make eco1` at `934c752` (4,874 s), `make eco1-views` (1,725 s) and `make eco1-signoff SIGNOFF_FLAGS=--record` at `e9162cf` (SIGNOFF PASS, 30 passed) |
+| Sign-off           | `signoff run signoff/prc_eco1.toml --release` at `60f0434`: SIGNOFF PASS, 31 passed, nothing open |
+| Project scripts    | all passed on the ECO database in the same `make eco1-signoff`          |
+| Hand-off           | `make eco1-handoff`; the models and constraints are in `views/eco1`, LEF and pin order as 1.0 |
+
+Known weaknesses of version 1.1 are listed under Status above, with their
+figures; the chief ones are the hold slack of +3.2 ps at FF, an ECO route
+that needs its ends stage to close corner spacing, and a release built in
+one clone whose checkout moved between commits.
