@@ -162,18 +162,17 @@ byte-identical to runs 17 to 19, and every project script passing
 Revision 1.1 (ECO 1, run 20) is signed off. In the same clone, with the
 checkout moved to the ECO's commit `934c752` (make found every stage of
 1.0 up to date), `make eco1` ran the ECO from the released database to
-GDS in 4,874 s. Its route leaves the ECO's own wire ends within the corner
-spacing of other wires, since the scratch copy holds them as special
-wiring, and a last stage extends each such end past the other wire's end
-(30 extensions, no marker left). `make eco1-signoff SIGNOFF_FLAGS=--record`
+GDS in 4,874 s. Its route can leave the ECO's own wire ends within the
+corner spacing of other wires, since the scratch copy holds those wires as
+special wiring, and a last stage extends each such end past the other
+wire's end (30 extensions, no marker left). `make eco1-signoff SIGNOFF_FLAGS=--record`
 at `e9162cf` with the views of `374e741` in place ended in SIGNOFF PASS
 with 30 checks passed, routing and DRC clean, and every project script
 passing on the ECO database. On the same build, `signoff run
 signoff/prc_eco1.toml --release` at `60f0434` (those views and the run's
-figures) ended in SIGNOFF PASS with 31 checks passed and nothing open. The
-ECO kept every released
-cell in place (`cells_moved` 0), added 123 cells, removed 30 and routed 389
-nets again (goal at most 1,000).
+figures) ended in SIGNOFF PASS with 31 checks passed and nothing open.
+The ECO kept every released cell in place (`cells_moved` 0), added 123
+cells, removed 30 and routed 389 nets again (goal at most 1,000).
 
 Open items and known weaknesses:
 
