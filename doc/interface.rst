@@ -78,13 +78,15 @@ with one unit). Every slice of the chip receives the same ``div_sync``, so
 the divided clocks of neighbours rise on the same ``clk_core`` edge.
 
 A ``div_sync`` pulse that agrees with the running phase changes nothing. One
-that does not agree moves the phase, with two rules:
+that does not agree moves the phase. Divided edges up to E0 + 1 keep the old
+phase, and those from E0 + 2 on follow the new one, with two rules:
 
 * A divided pulse that would come less than 2 (``clk_half``) or 4 (``clk_q``)
   ``clk_core`` cycles after the previous one is skipped. A divided period is
   never shortened.
 * No vector is taken in the frame that begins at E0 + 4. That frame is counted
-  in the status packet as a resync frame. No sample is lost.
+  in the status packet as a resync frame. No sample is lost. Two pulses that
+  move the phase less than a frame apart count one or two resync frames.
 
 ``div_sync`` must be pulsed once after power-up, with every reset asserted,
 before any reset is released. Until then the divided clocks have no defined
@@ -101,9 +103,15 @@ synchronizer and one cycle of the slowest clock for every registered copy of
 the reset in another domain.
 
 While any of the three domains is in reset, ``s_axis_tready`` is low and no
-vector is taken. For four frames after ``rst_core_n`` or ``rst_half_n`` ends,
+vector is taken. ``s_axis_tready`` falls within 16 ``clk_core`` cycles of the
+assertion of any reset port. A vector completed after a reset port is
+asserted and before ``s_axis_tready`` falls may be sent or dropped.
+
+For four frames after the synchronized ``rst_core_n`` or ``rst_half_n`` ends,
 no vector is taken either, so that results still in flight cannot use the
-room of later vectors. These frames count as skipped frames. The table below gives what each reset does alone.
+room of later vectors. Counted from the port, four or five frames that begin
+after its release take no vector. These frames count as skipped frames. The
+table below gives what each reset does alone.
 
 .. table:: Effect of each reset alone
 
@@ -111,33 +119,42 @@ room of later vectors. These frames count as skipped frames. The table below giv
    Reset          Effect
    ============== ==================================================================
    ``rst_q_n``    Drops the partial vector and every vector in the lane FIFOs.
-                  Drops the configuration packet being received or executed; a
-                  packet cut during execution keeps the writes already made.
-                  Clears the status counters and a waiting status request.
-                  Disarms the polynomial engine (section 8). Clears the vector
-                  count of section 8. Lanes, precoder units and egress go on with
-                  the vectors they already hold.
+                  Drops the configuration packet being received or executed. A
+                  packet cut during execution keeps the words written before
+                  the reset acts, and a bank command that already waits for its
+                  precoding boundary still applies. Clears the status counters
+                  and a waiting status request. Disarms the polynomial engine
+                  (section 8), drops a result set that has not applied and sets
+                  the segment to 0. Clears the vector count of section 8.
+                  Lanes, precoder units and egress go on with the vectors they
+                  already hold.
    ``rst_half_n`` Clears each lane: sample count, history, phase accumulator,
                   active delay (2.0) and frequency word (0). Drops every vector in
                   the lane FIFOs and in the lanes, the egress FIFO and any status
                   packet in it. Clears the vector count of section 8.
-                  ``m_axis_tvalid`` falls at once. Vectors that the precoder units
-                  already hold are still sent when the egress has room for them.
-                  The return link is not reset.
+                  ``m_axis_tvalid`` falls at the third ``clk_half`` edge after
+                  the assertion, and a beat can be taken until then. Vectors
+                  that the precoder units already hold are still sent when the
+                  egress has room for them. The return link is not reset.
    ``rst_core_n`` Stops both precoder units and drops the vectors they hold.
-                  Selects bank 0 and set 0 as active, and drops a bank command
-                  that has not applied yet. Vectors in the lanes when it is
-                  asserted are sent only if the egress has room for them. The
-                  egress keeps a beat that it offers until it is taken, and sends
-                  the rest of a status packet that it has begun. The rest of a
-                  vector that it has begun follows after the reset ends. Weight
-                  and coefficient memories keep their contents.
+                  Vectors in the lanes when it is asserted are sent only if the
+                  egress has room for them. In all it drops at most three taken
+                  vectors, consecutive in input order. Selects bank 0 and set 0
+                  as active. Drops a bank command that has not applied before
+                  the reset, and also one that executes while the reset is
+                  asserted. The egress keeps a beat that it offers until it is
+                  taken, and sends the rest of a status packet that it has
+                  begun. The rest of a vector that it has begun follows after
+                  the reset ends. Weight and coefficient memories keep their
+                  contents.
    ============== ==================================================================
 
 After a reset ends, the first beat offered on the ingress in the cycle that
 ``s_axis_tready`` rises is taken. A vector that was not complete when a reset
-began is never sent in part: the egress sends whole vectors only, in the order
-of their input vectors, with no vector repeated.
+began is never sent in part. The egress sends whole vectors only, in the order
+of their input vectors, with no vector repeated, except that ``rst_half_n``
+cuts the vector or status packet being sent, and the next one starts at its
+first beat.
 
 5 Ingress
 =========
@@ -148,7 +165,8 @@ of their input vectors, with no vector repeated.
 A beat is taken in a ``clk_q`` cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tuser[7]`` gives its kind: 0 for a
 sample beat, 1 for a configuration beat. The two kinds are separate streams
-that may interleave beat by beat.
+that may interleave beat by beat. On a configuration beat
+``s_axis_tuser[6:0]`` is ignored.
 
 .. table:: Sample beat
 
@@ -188,8 +206,8 @@ beats are dropped without being counted.
 The lane FIFOs hold eight vectors. At the start of each frame one vector is
 taken from the FIFOs if all of the following hold: the FIFOs hold a vector,
 the egress has room reserved for its eight results, no domain is in reset,
-and the frame is not a resync frame. A frame without a taken vector is counted
-as a skipped frame.
+and the frame is not a resync frame. A frame without a taken vector, other
+than a resync frame, is counted as a skipped frame.
 
 ``s_axis_tready`` comes from a ``clk_q`` register. It is high when no domain
 is in reset, the lane FIFOs have room for at least two more vectors, and the
@@ -275,8 +293,9 @@ endian.
    0x05   status         none                           requests a status packet (section 10.2)
    ====== ============== ============================== ==========================================
 
-Addresses increment by one for each word and wrap at the end of the memory. A
-count of 0, a weights count above 63, a coefficients count above 31, a table
+Addresses increment by one for each word and wrap at the end of the memory.
+Bits 7:2 of the second address byte of a weights command are ignored. A count
+of 0, a weights count above 63, a coefficients count above 31, a table
 other than 0 or 1, a segment above 15, bank control bits 6:4 not zero, an
 unknown opcode, or a command that runs past the payload is a command error.
 The command error counter is incremented, and the rest of the payload is
@@ -469,9 +488,10 @@ except while ``rst_half_n`` is asserted.
 A status command makes the slice send one status packet. It uses the framing
 of section 6.1, four bytes a beat with byte j in ``m_axis_tdata[8j+7:8j]``,
 ``m_axis_tuser = 4'b1000`` on every beat and ``m_axis_tlast`` on the fifth. The
-destination is the source address of the request, the source is
-``slice_address``, and N is 13. The payload holds the counters below, each 16
-bits, little endian, wrapping at 2^16, and cleared by ``rst_q_n``.
+destination is the source address of the request (of the first request where
+requests merge), the source is ``slice_address``, and N is 13. The payload
+holds the counters below, each 16 bits, little endian, wrapping at 2^16, and
+cleared by ``rst_q_n``.
 
 .. table:: Status payload
 
@@ -490,11 +510,12 @@ bits, little endian, wrapping at 2^16, and cleared by ``rst_q_n``.
    ====== ======================================================
 
 The counters are sampled when the request executes. A status packet is sent
-between two vectors, never inside one. A request that arrives while a status
-packet waits to be sent is merged with it, and gets that packet's sample: its
-counters and bits are those of the first request, even where a bank swap has
-applied between the two requests, so that bit 0 and bit 2 show the banks from
-before the swap.
+between two vectors, never inside one. A request merges with a status packet
+until the packet's last beat has been offered on the egress, which the slice
+sees up to two ``clk_q`` cycles later. A merged request gets that packet's
+sample: its counters and bits are those of the first request, even where a
+bank swap has applied between the two requests, so that bit 0 and bit 2 show
+the banks from before the swap.
 
 Bit 2, shadow bank written, tells chip firmware whether the bank that bit 0
 shows as shadow has been written since it became shadow. The firmware reads
@@ -548,6 +569,8 @@ resource.
                                                start, so the order is free
    status request and a waiting status packet  merged into one packet, with the counters and bits
                                                sampled for the first request
+   status request and a reset                  the sample may show the state from before or after
+                                               the reset's effect, so the order is free
    weight word and a change of the active      a word written in the ``clk_q`` cycle in which the
    bank (shadow bank written, section 10.2)    slice sees the change sets the bit, since it lands
                                                in the new shadow bank. A swap cannot meet a weight
@@ -570,5 +593,7 @@ resource.
 With two units one vector is taken every frame when the FIFOs hold one and
 the egress has room: 1,125 MHz / 32 = 35.16 Msps per beam and per feed, and
 17.58 Msps with one unit. The egress needs eight of the 16 ``clk_half``
-cycles of a frame. The latency from the last beat of a vector to its first
-egress beat is at most five frames.
+cycles of a frame. For a vector that finds the lane FIFOs empty, with
+``m_axis_tready`` high, the latency from its last beat to its first egress
+beat is at most five frames. Each vector ahead of it in the FIFOs adds one
+frame.
