@@ -27,16 +27,16 @@ The ports are listed below by edge. Directions are those of the slice.
 
 .. table:: Ports
 
-   ===================== ===== ========= =========== =====================================
-   Port                  Dir   Width     Clock       Function
-   ===================== ===== ========= =========== =====================================
-   ``s_axis_tdata``      in    64        ``clk_q``   ingress data
-   ``s_axis_tkeep``      in    8         ``clk_q``   byte enables of configuration beats
-   ``s_axis_tuser``      in    8         ``clk_q``   beat kind and beam tags
-   ``s_axis_tlast``      in    1         ``clk_q``   last beat of a configuration packet
-   ``s_axis_tvalid``     in    1         ``clk_q``   ingress beat valid
-   ``s_axis_tready``     out   1         ``clk_q``   ingress beat taken when valid is high
-   ``slice_address``     in    8         ``clk_q``   static address of this slice
+   ===================== ===== ========= ============ ========================================
+   Port                  Dir   Width     Clock        Function
+   ===================== ===== ========= ============ ========================================
+   ``s_axis_tdata``      in    64        ``clk_q``    ingress data
+   ``s_axis_tkeep``      in    8         ``clk_q``    byte enables of configuration beats
+   ``s_axis_tuser``      in    8         ``clk_q``    beat kind and beam tags
+   ``s_axis_tlast``      in    1         ``clk_q``    last beat of a configuration packet
+   ``s_axis_tvalid``     in    1         ``clk_q``    ingress beat valid
+   ``s_axis_tready``     out   1         ``clk_q``    ingress beat taken when valid is high
+   ``slice_address``     in    8         ``clk_q``    static address of this slice
    ``m_axis_tdata``      out   32        ``clk_half`` egress data
    ``m_axis_tuser``      out   4         ``clk_half`` feed number and status flag
    ``m_axis_tlast``      out   1         ``clk_half`` last beat of a vector or status packet
@@ -46,17 +46,17 @@ The ports are listed below by edge. Directions are those of the slice.
    ``rl_in_valid``       in    1         ``clk_half`` return-link valid from the north
    ``rl_out_data``       out   256       ``clk_half`` return-link bus to the south
    ``rl_out_valid``      out   1         ``clk_half`` return-link valid to the south
-   ``clk_core``          in    1         n/a         1,125 MHz clock from the chip PLL
+   ``clk_core``          in    1         n/a          1,125 MHz clock from the chip PLL
    ``div_sync``          in    1         ``clk_core`` divider phase pulse
-   ``rst_core_n``        in    1         async       ``clk_core`` domain reset, active low
-   ``rst_half_n``        in    1         async       ``clk_half`` domain reset, active low
-   ``rst_q_n``           in    1         async       ``clk_q`` domain reset, active low
-   ``scan_clk``          in    1         n/a         tester clock, shift mode only
-   ``scan_mode``         in    1         static      1 selects ``scan_clk`` at the clock root
+   ``rst_core_n``        in    1         async        ``clk_core`` domain reset, active low
+   ``rst_half_n``        in    1         async        ``clk_half`` domain reset, active low
+   ``rst_q_n``           in    1         async        ``clk_q`` domain reset, active low
+   ``scan_clk``          in    1         n/a          tester clock, shift mode only
+   ``scan_mode``         in    1         static       1 selects ``scan_clk`` at the clock root
    ``scan_en``           in    1         ``scan_clk`` 1 shifts the scan chains
    ``scan_in``           in    16        ``scan_clk`` scan chain inputs
    ``scan_out``          out   16        ``scan_clk`` scan chain outputs
-   ===================== ===== ========= =========== =====================================
+   ===================== ===== ========= ============ ========================================
 
 ``clk_half`` and ``clk_q`` are made inside the slice. A port on a divided
 clock is timed against that clock as it appears at the boundary, which is the
