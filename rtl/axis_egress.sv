@@ -92,6 +92,7 @@ module axis_egress #(
   logic                  result_write;
   logic                  status_write;
   logic                  status_queued;
+  logic                  status_waiting;
   logic                  slot_write;
   logic                  slot_read;
 
@@ -109,8 +110,9 @@ module axis_egress #(
 
   // A result set that arrives without a reservation is kept only if there is
   // spare room
-  assign result_write = results_arrived && !rst_core_half && (has_reservation || spare_room);
-  assign status_write = request_sample && !status_taken_toggle && !status_queued && spare_room && !results_arrived;
+  assign result_write   = results_arrived && !rst_core_half && (has_reservation || spare_room);
+  assign status_waiting = request_sample && !status_taken_toggle && !status_queued;
+  assign status_write   = status_waiting && spare_room && !results_arrived;
   assign slot_write   = result_write || status_write;
   assign reserve      = take_now;
   assign release_slot = result_write && has_reservation;
@@ -149,11 +151,13 @@ module axis_egress #(
     end
   end
 
+  // A status packet that waits for spare room holds back new takes, so that
+  // an egress slower than the vector rate still drains to it
   always_ff @(posedge half_clk) begin
     if (rst_half) begin
       vector_room <= 1'b0;
     end else begin
-      vector_room <= take_room && (hold_count == '0);
+      vector_room <= take_room && (hold_count == '0) && !(status_waiting && !spare_room);
     end
   end
 

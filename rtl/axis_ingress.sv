@@ -19,7 +19,8 @@ module axis_ingress (
   output logic [63:0]  cfg_data,
   output logic [7:0]   cfg_keep,
   output logic         cfg_last,
-  input  logic         cfg_done,
+  input  logic         cfg_busy,
+  input  logic         cfg_room,
   output logic         fifo_write,
   output logic [2:0]   fifo_write_index,
   output logic [255:0] fifo_vector,
@@ -199,14 +200,15 @@ module axis_ingress (
   // Ready
   // ----------------------------------------------------------------------------
 
-  // The last beat of a packet drops ready in the next cycle, so that nothing
-  // of the next packet arrives before the parser has finished with this one
+  // The parser has two packet buffers. The last beat of a packet drops ready
+  // in the next cycle if the parser may still hold a packet in the other
+  // buffer, and ready stays low until this packet has started or been dropped.
   logic packet_hold;
   logic packet_ending;
   logic hold_next;
 
   assign packet_ending = beat_taken && s_axis_tuser[7] && s_axis_tlast;
-  assign hold_next     = packet_ending || (packet_hold && !cfg_done);
+  assign hold_next     = (packet_ending && cfg_busy) || (packet_hold && !cfg_room);
 
   // Ready is decided a cycle ahead, and up to three taken beats are not yet
   // in the fill count, so at most one more vector can complete behind it

@@ -11,7 +11,8 @@ module cfg_parser (
   input  logic [63:0]  cfg_data,
   input  logic [7:0]   cfg_keep,
   input  logic         cfg_last,
-  output logic         cfg_done,
+  output logic         cfg_busy,
+  output logic         cfg_room,
   output logic         coef_write,
   output logic         coef_table,
   output logic [7:0]   coef_address,
@@ -52,8 +53,7 @@ module cfg_parser (
   localparam logic [7:0] OPCODE_STATUS  = 8'h05;
 
   typedef enum logic [3:0] {
-    RECEIVE,
-    VERDICT,
+    IDLE,
     COMMAND,
     WEIGHTS,
     COEF_LOW,
@@ -126,7 +126,6 @@ module cfg_parser (
   // beat. The CRC and its check cover every byte before it except the start
   // flag, and the CRC bytes themselves, so a good packet leaves zero.
 
-  logic        receiving;
   logic        packet_first;
   logic        packet_bad;
   logic [5:0]  beat_index;
@@ -139,12 +138,8 @@ module cfg_parser (
   logic        tail_bad;
   logic [7:0]  crc_select;
   logic [15:0] crc_value;
-  logic [15:0] crc_seed;
-  logic [63:0] crc_bytes;
-  logic [7:0]  crc_bytes_select;
   logic [15:0] crc_next;
 
-  assign receiving = cfg_valid && (state == RECEIVE);
   assign beat_left = packet_first ? ({1'b0, cfg_data[31:24]} + 9'd6) : bytes_left;
   assign tail_keep = 8'hFF >> (3'd7 - beat_left[2:0]);
   assign stop_byte = cfg_data[8*beat_left[2:0] +: 8];
@@ -159,53 +154,43 @@ module cfg_parser (
     end
   end
 
-  // The status packet borrows the CRC chain, eight bytes a cycle
-  always_comb begin
-    case (state)
-      STATUS_LOW: begin
-        crc_seed         = CRC_INITIAL;
-        crc_bytes        = status_words[71:8];
-        crc_bytes_select = 8'hFF;
-      end
-      STATUS_HIGH: begin
-        crc_seed         = crc_value;
-        crc_bytes        = status_words[135:72];
-        crc_bytes_select = 8'hFF;
-      end
-      default: begin
-        crc_seed         = packet_first ? CRC_INITIAL : crc_value;
-        crc_bytes        = cfg_data;
-        crc_bytes_select = crc_select;
-      end
-    endcase
-  end
+  assign crc_next = crc_update(packet_first ? CRC_INITIAL : crc_value, cfg_data, crc_select);
 
-  assign crc_next = crc_update(crc_seed, crc_bytes, crc_bytes_select);
+  // Status packet CRC, eight bytes a cycle
+  logic [15:0] status_crc;
+  logic [15:0] status_crc_next;
+
+  assign status_crc_next = crc_update((state == STATUS_LOW) ? CRC_INITIAL : status_crc,
+                                      (state == STATUS_LOW) ? status_words[71:8] : status_words[135:72], 8'hFF);
 
   // ----------------------------------------------------------------------------
-  // Packet buffer
+  // Packet buffers
   // ----------------------------------------------------------------------------
 
-  // Payload byte p is held in byte lane p mod 4 at entry p / 4. Byte 0 of the
-  // payload is byte 4 of the first beat, so the low half of beat k fills entry
-  // 2k - 1 and the high half fills entry 2k.
+  // Two buffers: a packet is received into one while the packet in the other
+  // executes. Payload byte p is held in byte lane p mod 4 at entry p / 4.
+  // Byte 0 of the payload is byte 4 of the first beat, so the low half of
+  // beat k fills entry 2k - 1 and the high half fills entry 2k.
 
-  logic [7:0] pointer;
-  logic [5:0] low_entry;
-  logic [5:0] high_entry;
-  logic       low_write;
-  logic       high_write;
-  logic [7:0] lane_byte [4];
+  logic        execute_buffer;
+  logic [7:0]  pointer;
+  logic [5:0]  low_offset;
+  logic [6:0]  low_entry;
+  logic [6:0]  high_entry;
+  logic        low_write;
+  logic        high_write;
+  logic [7:0]  lane_byte [4];
   logic [31:0] window;
 
-  assign high_entry = {beat_index[4:0], 1'b0};
-  assign low_entry  = high_entry - 6'd1;
-  assign low_write  = receiving && (beat_index != 6'd0);
-  assign high_write = receiving && !beat_index[5];
+  assign high_entry = {!execute_buffer, beat_index[4:0], 1'b0};
+  assign low_offset = {beat_index[4:0], 1'b0} - 6'd1;
+  assign low_entry  = {!execute_buffer, low_offset};
+  assign low_write  = cfg_valid && (beat_index != 6'd0);
+  assign high_write = cfg_valid && !beat_index[5];
 
   for (genvar lane = 0; lane < 4; lane++) begin : buffer_lanes
-    logic [7:0] bytes [64];
-    logic [5:0] read_entry;
+    logic [7:0] bytes [128];
+    logic [6:0] read_entry;
 
     always_ff @(posedge q_clk) begin
       if (low_write) begin
@@ -216,7 +201,7 @@ module cfg_parser (
       end
     end
 
-    assign read_entry      = pointer[7:2] + {5'd0, (2'(lane) < pointer[1:0])};
+    assign read_entry      = {execute_buffer, pointer[7:2] + {5'd0, (2'(lane) < pointer[1:0])}};
     assign lane_byte[lane] = bytes[read_entry];
   end
 
@@ -284,10 +269,21 @@ module cfg_parser (
   // Receive and execute
   // ----------------------------------------------------------------------------
 
-  logic        frame_error;
-  logic        crc_error;
   logic [7:0]  packet_destination;
   logic [7:0]  packet_source;
+  logic [7:0]  header_destination;
+  logic [7:0]  header_source;
+  logic [7:0]  header_length;
+  logic        packet_end;
+  logic        frame_error;
+  logic        crc_error;
+  logic        packet_good;
+  logic        packet_waiting;
+  logic        execute_end;
+  logic        start_direct;
+  logic        start_waiting;
+  logic [7:0]  execute_source;
+  logic [7:0]  execute_length;
   logic [9:0]  command_address;
   logic        command_table;
   logic [5:0]  words_left;
@@ -303,13 +299,74 @@ module cfg_parser (
   // A request that finds a packet still waiting for the egress joins it
   assign status_merge = status_pending || (status_toggle && !status_taken_q);
 
+  assign header_destination = packet_first ? cfg_data[15:8] : packet_destination;
+  assign header_source      = packet_first ? cfg_data[23:16] : packet_source;
+  assign header_length      = packet_first ? cfg_data[31:24] : payload_length;
+
+  assign packet_end  = cfg_valid && cfg_last;
+  assign frame_error = packet_bad || start_bad || body_bad || tail_bad;
+  assign crc_error   = crc_next != 16'd0;
+  assign packet_good = !frame_error && !crc_error && ((header_destination == slice_address) || (header_destination == BROADCAST));
+
+  // A checked packet executes at once if the other buffer is idle, else it
+  // waits, and the ingress holds every beat until it has started
+  assign execute_end   = (state == FINISH) && !coef_write;
+  assign start_direct  = packet_end && packet_good && (state == IDLE);
+  assign start_waiting = packet_waiting && ((state == IDLE) || execute_end);
+  assign cfg_busy      = (state != IDLE) || packet_waiting || packet_end;
+  assign cfg_room      = !packet_waiting && !packet_end;
+
+  // ----------------------------------------------------------------------------
+  // Receive
+  // ----------------------------------------------------------------------------
+
   always_ff @(posedge q_clk) begin
     if (rst_q) begin
-      state          <= RECEIVE;
       packet_first   <= 1'b1;
       packet_bad     <= 1'b0;
       beat_index     <= 6'd0;
-      cfg_done       <= 1'b0;
+      packet_waiting <= 1'b0;
+      crc_errors     <= 16'd0;
+      framing_errors <= 16'd0;
+    end else begin
+      if (cfg_valid) begin
+        packet_first       <= cfg_last;
+        crc_value          <= crc_next;
+        bytes_left         <= beat_left - 9'd8;
+        packet_destination <= header_destination;
+        packet_source      <= header_source;
+        payload_length     <= header_length;
+        if (cfg_last) begin
+          packet_bad <= 1'b0;
+          beat_index <= 6'd0;
+        end else begin
+          packet_bad <= packet_bad || start_bad || body_bad;
+          beat_index <= beat_index + 6'd1;
+        end
+      end
+
+      if (packet_end && frame_error) begin
+        framing_errors <= framing_errors + 16'd1;
+      end else if (packet_end && crc_error) begin
+        crc_errors <= crc_errors + 16'd1;
+      end
+
+      if (start_waiting) begin
+        packet_waiting <= 1'b0;
+      end else if (packet_end && packet_good && (state != IDLE)) begin
+        packet_waiting <= 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Execute
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge q_clk) begin
+    if (rst_q) begin
+      state          <= IDLE;
+      execute_buffer <= 1'b0;
       coef_write     <= 1'b0;
       weight_write   <= 1'b0;
       segment_write  <= 1'b0;
@@ -317,11 +374,8 @@ module cfg_parser (
       status_pending <= 1'b0;
       status_toggle  <= 1'b0;
       shadow_written <= 1'b0;
-      crc_errors     <= 16'd0;
-      framing_errors <= 16'd0;
       command_errors <= 16'd0;
     end else begin
-      cfg_done      <= 1'b0;
       weight_write  <= 1'b0;
       segment_write <= 1'b0;
       if (coef_accept) begin
@@ -340,48 +394,13 @@ module cfg_parser (
       end
 
       case (state)
-        RECEIVE: begin
-          if (cfg_valid) begin
-            packet_first <= cfg_last;
-            crc_value    <= crc_next;
-            bytes_left   <= beat_left - 9'd8;
-            if (packet_first) begin
-              packet_destination <= cfg_data[15:8];
-              packet_source      <= cfg_data[23:16];
-              payload_length     <= cfg_data[31:24];
-            end
-            if (cfg_last) begin
-              frame_error <= packet_bad || start_bad || body_bad || tail_bad;
-              crc_error   <= crc_next != 16'd0;
-              packet_bad  <= 1'b0;
-              beat_index  <= 6'd0;
-              state       <= VERDICT;
-            end else begin
-              packet_bad <= packet_bad || start_bad || body_bad;
-              beat_index <= beat_index + 6'd1;
-            end
-          end
-        end
-
-        VERDICT: begin
-          pointer <= 8'd0;
-          if (frame_error) begin
-            framing_errors <= framing_errors + 16'd1;
-          end else if (crc_error) begin
-            crc_errors <= crc_errors + 16'd1;
-          end
-          if (!frame_error && !crc_error && ((packet_destination == slice_address) || (packet_destination == BROADCAST))) begin
-            state <= COMMAND;
-          end else begin
-            cfg_done <= 1'b1;
-            state    <= RECEIVE;
-          end
+        IDLE: begin
         end
 
         COMMAND: begin
-          if (pointer == payload_length) begin
+          if (pointer == execute_length) begin
             state <= FINISH;
-          end else if (command_bad || (command_end > {3'd0, payload_length})) begin
+          end else if (command_bad || (command_end > {3'd0, execute_length})) begin
             command_errors <= command_errors + 16'd1;
             state          <= FINISH;
           end else begin
@@ -411,7 +430,7 @@ module cfg_parser (
                   status_words <= {STOP_FLAG, 16'd0, engine_segment, 1'b0, shadow_written_now, engine_armed, active_bank_q,
                                    resync_frames, skipped_frames, vector_errors, command_errors,
                                    framing_errors, crc_errors, STATUS_LENGTH, slice_address,
-                                   packet_source, START_FLAG};
+                                   execute_source, START_FLAG};
                   state        <= STATUS_LOW;
                 end
               end
@@ -455,11 +474,13 @@ module cfg_parser (
           end
         end
 
-        // segment_write itself still shows engine_ready high
+        // The next command starts once the engine shows the new segment, so
+        // that a status request after it samples the new position
         SEGMENT: begin
-          if (engine_ready && !segment_write) begin
+          if (segment_write) begin
+            state <= COMMAND;
+          end else if (engine_ready) begin
             segment_write <= 1'b1;
-            state         <= COMMAND;
           end
         end
 
@@ -480,24 +501,31 @@ module cfg_parser (
         end
 
         STATUS_LOW: begin
-          crc_value <= crc_next;
-          state     <= STATUS_HIGH;
+          status_crc <= status_crc_next;
+          state      <= STATUS_HIGH;
         end
 
         STATUS_HIGH: begin
-          status_words[143:136] <= crc_next[15:8];
-          status_words[151:144] <= crc_next[7:0];
+          status_words[143:136] <= status_crc_next[15:8];
+          status_words[151:144] <= status_crc_next[7:0];
           status_pending        <= 1'b1;
           state                 <= COMMAND;
         end
 
         default: begin
           if (!coef_write) begin
-            cfg_done <= 1'b1;
-            state    <= RECEIVE;
+            state <= IDLE;
           end
         end
       endcase
+
+      if (start_direct || start_waiting) begin
+        execute_buffer <= !execute_buffer;
+        execute_source <= start_waiting ? packet_source : header_source;
+        execute_length <= start_waiting ? payload_length : header_length;
+        pointer        <= 8'd0;
+        state          <= COMMAND;
+      end
     end
   end
 
