@@ -119,8 +119,8 @@ table below gives what each reset does alone.
    Reset          Effect
    ============== ==================================================================
    ``rst_q_n``    Drops the partial vector and every vector in the lane FIFOs.
-                  Drops the configuration packet being received or executed. A
-                  packet cut during execution keeps the words written before
+                  Drops the configuration packets being received, waiting and
+                  executed. A packet cut during execution keeps the words written before
                   the reset acts, and a bank command that already waits for its
                   precoding boundary still applies. Clears the status counters
                   and a waiting status request. Disarms the polynomial engine
@@ -215,6 +215,21 @@ packet buffer can take a beat. With ``m_axis_tready`` held low, the egress
 stops reserving room, vectors stay in the FIFOs, and ``s_axis_tready`` falls.
 No sample is lost.
 
+The packet buffer holds 512 bytes in 128 entries of four bytes. A packet of
+B beats takes 2B entries from its first beat until its execution has read past
+them, so packets are received while earlier ones wait or execute. The buffer
+cannot take a beat while more than 120 entries are taken or more than five
+packets wait to execute, and ``s_axis_tready`` is then low for sample beats
+too. Execution frees the entries of a weights or coefficients command at one
+a ``clk_q`` cycle. Each command takes one cycle more, a status command three,
+and each packet two. A segment command also waits for a running evaluation
+(at most 300 ``clk_q`` cycles, section 8.3), a coefficient word waits while
+the engine reads, and a bank command waits for its precoding boundary
+(section 9.3). A source that sends configuration beats only in the four spare
+beats of each frame delivers one entry a ``clk_q`` cycle, as fast as weights
+and coefficients execute, so it fills the buffer only behind those waits or
+behind a long series of packets of one or two beats.
+
 6 Configuration packets
 =======================
 
@@ -301,9 +316,11 @@ unknown opcode, or a command that runs past the payload is a command error.
 The command error counter is incremented, and the rest of the payload is
 ignored. Commands before it have taken effect.
 
-After a bank command the slice takes no configuration beat until the bank
-change has applied (section 9.3). After a segment command it takes none until
-the engine has started the new evaluation.
+Commands execute one at a time in stream order. After a bank command no
+later command executes until the bank change has applied (section 9.3). After
+a segment command none executes until the engine has started the new
+evaluation, so a status command that follows it shows the new segment and the
+armed engine.
 
 7 Lane processing
 =================
@@ -455,8 +472,8 @@ is precoding, else when both have finished the vector that they hold. Both
 units change together, so every vector is precoded with one bank and one set.
 A swap exchanges active and shadow; the set field selects the active set in
 either case. Weight writes that follow the bank command in the stream land in
-the new shadow bank, because the slice takes no configuration beat until the
-change has applied.
+the new shadow bank, because no later command executes until the change has
+applied.
 
 10 Egress
 =========
@@ -510,7 +527,10 @@ cleared by ``rst_q_n``.
    ====== ======================================================
 
 The counters are sampled when the request executes. A status packet is sent
-between two vectors, never inside one. A request merges with a status packet
+between two vectors, never inside one. While it waits for room in the egress
+FIFO, no vector is taken, so at most six vectors begin on the egress between
+the execution of the request and the first beat of its packet, whatever the
+rate of ``m_axis_tready``. A request merges with a status packet
 until the packet's last beat has been offered on the egress, which the slice
 sees up to two ``clk_q`` cycles later. A merged request gets that packet's
 sample: its counters and bits are those of the first request, even where a
@@ -583,7 +603,8 @@ resource.
                                                written shadow bank, never 1 for one not written
    status packet and sample vectors            the packet goes between two vectors once the egress
                                                FIFO has room for its five beats beyond the room
-                                               reserved for vectors
+                                               reserved for vectors. Until then no vector is
+                                               taken, so it waits behind at most six vectors
    sample beat and configuration beat          separate streams, no ordering between them
    =========================================== ====================================================
 

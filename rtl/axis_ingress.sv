@@ -19,7 +19,6 @@ module axis_ingress (
   output logic [63:0]  cfg_data,
   output logic [7:0]   cfg_keep,
   output logic         cfg_last,
-  input  logic         cfg_busy,
   input  logic         cfg_room,
   output logic         fifo_write,
   output logic [2:0]   fifo_write_index,
@@ -200,25 +199,14 @@ module axis_ingress (
   // Ready
   // ----------------------------------------------------------------------------
 
-  // The parser has two packet buffers. The last beat of a packet drops ready
-  // in the next cycle if the parser may still hold a packet in the other
-  // buffer, and ready stays low until this packet has started or been dropped.
-  logic packet_hold;
-  logic packet_ending;
-  logic hold_next;
-
-  assign packet_ending = beat_taken && s_axis_tuser[7] && s_axis_tlast;
-  assign hold_next     = (packet_ending && cfg_busy) || (packet_hold && !cfg_room);
-
   // Ready is decided a cycle ahead, and up to three taken beats are not yet
-  // in the fill count, so at most one more vector can complete behind it
+  // in the fill count, so at most one more vector can complete behind it.
+  // cfg_room leaves the same margin in the parser's packet buffer.
   always_ff @(posedge q_clk) begin
     if (rst_q) begin
-      packet_hold   <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      packet_hold   <= hold_next;
-      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && !hold_next;
+      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && cfg_room;
     end
   end
 

@@ -11,7 +11,6 @@ module cfg_parser (
   input  logic [63:0]  cfg_data,
   input  logic [7:0]   cfg_keep,
   input  logic         cfg_last,
-  output logic         cfg_busy,
   output logic         cfg_room,
   output logic         coef_write,
   output logic         coef_table,
@@ -164,17 +163,19 @@ module cfg_parser (
                                       (state == STATUS_LOW) ? status_words[71:8] : status_words[135:72], 8'hFF);
 
   // ----------------------------------------------------------------------------
-  // Packet buffers
+  // Packet buffer
   // ----------------------------------------------------------------------------
 
-  // Two buffers: a packet is received into one while the packet in the other
-  // executes. Payload byte p is held in byte lane p mod 4 at entry p / 4.
-  // Byte 0 of the payload is byte 4 of the first beat, so the low half of
-  // beat k fills entry 2k - 1 and the high half fills entry 2k.
+  // A ring of 128 four-byte entries. Each packet starts at a base entry, and
+  // payload byte p lies in byte lane p mod 4 at entry base + p / 4. Byte 0 of
+  // the payload is byte 4 of the first beat, so the low half of beat k fills
+  // entry base + 2k - 1 and the high half entry base + 2k. Packets are
+  // received behind the ones that wait or execute, and entries are freed as
+  // the executing packet is read. Entry numbers carry a wrap bit.
 
-  logic        execute_buffer;
+  logic [7:0]  write_base;
+  logic [7:0]  execute_base;
   logic [7:0]  pointer;
-  logic [5:0]  low_offset;
   logic [6:0]  low_entry;
   logic [6:0]  high_entry;
   logic        low_write;
@@ -182,11 +183,10 @@ module cfg_parser (
   logic [7:0]  lane_byte [4];
   logic [31:0] window;
 
-  assign high_entry = {!execute_buffer, beat_index[4:0], 1'b0};
-  assign low_offset = {beat_index[4:0], 1'b0} - 6'd1;
-  assign low_entry  = {!execute_buffer, low_offset};
-  assign low_write  = cfg_valid && (beat_index != 6'd0);
-  assign high_write = cfg_valid && !beat_index[5];
+  assign high_entry = write_base[6:0] + {beat_index[5:0], 1'b0};
+  assign low_entry  = high_entry - 7'd1;
+  assign low_write  = cfg_valid && (beat_index != 6'd0) && (beat_index <= 6'd32);
+  assign high_write = cfg_valid && (beat_index < 6'd32);
 
   for (genvar lane = 0; lane < 4; lane++) begin : buffer_lanes
     logic [7:0] bytes [128];
@@ -201,7 +201,7 @@ module cfg_parser (
       end
     end
 
-    assign read_entry      = {execute_buffer, pointer[7:2] + {5'd0, (2'(lane) < pointer[1:0])}};
+    assign read_entry      = execute_base[6:0] + {1'b0, pointer[7:2]} + {6'd0, (2'(lane) < pointer[1:0])};
     assign lane_byte[lane] = bytes[read_entry];
   end
 
@@ -278,10 +278,10 @@ module cfg_parser (
   logic        frame_error;
   logic        crc_error;
   logic        packet_good;
-  logic        packet_waiting;
-  logic        execute_end;
-  logic        start_direct;
-  logic        start_waiting;
+  logic        packet_push;
+  logic        execute_start;
+  logic [7:0]  read_limit;
+  logic [7:0]  used_entries;
   logic [7:0]  execute_source;
   logic [7:0]  execute_length;
   logic [9:0]  command_address;
@@ -308,24 +308,82 @@ module cfg_parser (
   assign crc_error   = crc_next != 16'd0;
   assign packet_good = !frame_error && !crc_error && ((header_destination == slice_address) || (header_destination == BROADCAST));
 
-  // A checked packet executes at once if the other buffer is idle, else it
-  // waits, and the ingress holds every beat until it has started
-  assign execute_end   = (state == FINISH) && !coef_write;
-  assign start_direct  = packet_end && packet_good && (state == IDLE);
-  assign start_waiting = packet_waiting && ((state == IDLE) || execute_end);
-  assign cfg_busy      = (state != IDLE) || packet_waiting || packet_end;
-  assign cfg_room      = !packet_waiting && !packet_end;
+  // ----------------------------------------------------------------------------
+  // Packet queue
+  // ----------------------------------------------------------------------------
+
+  // Checked packets wait here in order for the executor: base entry, payload
+  // length and source address
+  localparam int QUEUE_DEPTH = 8;
+
+  logic [7:0] queue_base   [QUEUE_DEPTH];
+  logic [7:0] queue_length [QUEUE_DEPTH];
+  logic [7:0] queue_source [QUEUE_DEPTH];
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
+  logic [3:0] queue_count;
+
+  assign packet_push   = packet_end && packet_good;
+  assign execute_start = (queue_count != 4'd0) && ((state == IDLE) || ((state == FINISH) && !coef_write));
+
+  always_ff @(posedge q_clk) begin
+    if (packet_push) begin
+      queue_base[queue_write]   <= write_base;
+      queue_length[queue_write] <= header_length;
+      queue_source[queue_write] <= header_source;
+    end
+  end
+
+  always_ff @(posedge q_clk) begin
+    if (rst_q) begin
+      queue_write <= 3'd0;
+      queue_read  <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (packet_push) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (execute_start) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_count <= queue_count + {3'd0, packet_push} - {3'd0, execute_start};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Room
+  // ----------------------------------------------------------------------------
+
+  // The oldest entry still needed is the executing packet's read entry, else
+  // the base of the oldest waiting packet, else the packet being received.
+  // Ready is registered in the ingress, so up to three more beats can arrive
+  // after cfg_room falls: each can take two entries and end a packet.
+  always_comb begin
+    if (state != IDLE) begin
+      read_limit = execute_base + {2'd0, pointer[7:2]};
+    end else if (queue_count != 4'd0) begin
+      read_limit = queue_base[queue_read];
+    end else begin
+      read_limit = write_base;
+    end
+  end
+
+  assign used_entries = write_base + {1'b0, beat_index, 1'b0} - read_limit;
+  assign cfg_room     = (used_entries <= 8'd120) && (queue_count <= 4'(QUEUE_DEPTH - 3));
 
   // ----------------------------------------------------------------------------
   // Receive
   // ----------------------------------------------------------------------------
 
+  // A packet that is dropped leaves its entries to the next one. A packet
+  // longer than 33 beats is a framing error, and its further beats are not
+  // stored.
   always_ff @(posedge q_clk) begin
     if (rst_q) begin
       packet_first   <= 1'b1;
       packet_bad     <= 1'b0;
       beat_index     <= 6'd0;
-      packet_waiting <= 1'b0;
+      write_base     <= 8'd0;
       crc_errors     <= 16'd0;
       framing_errors <= 16'd0;
     end else begin
@@ -341,20 +399,20 @@ module cfg_parser (
           beat_index <= 6'd0;
         end else begin
           packet_bad <= packet_bad || start_bad || body_bad;
-          beat_index <= beat_index + 6'd1;
+          if (beat_index != 6'd33) begin
+            beat_index <= beat_index + 6'd1;
+          end
         end
+      end
+
+      if (packet_push) begin
+        write_base <= write_base + {1'b0, beat_index, 1'b0} + 8'd2;
       end
 
       if (packet_end && frame_error) begin
         framing_errors <= framing_errors + 16'd1;
       end else if (packet_end && crc_error) begin
         crc_errors <= crc_errors + 16'd1;
-      end
-
-      if (start_waiting) begin
-        packet_waiting <= 1'b0;
-      end else if (packet_end && packet_good && (state != IDLE)) begin
-        packet_waiting <= 1'b1;
       end
     end
   end
@@ -366,7 +424,6 @@ module cfg_parser (
   always_ff @(posedge q_clk) begin
     if (rst_q) begin
       state          <= IDLE;
-      execute_buffer <= 1'b0;
       coef_write     <= 1'b0;
       weight_write   <= 1'b0;
       segment_write  <= 1'b0;
@@ -519,10 +576,10 @@ module cfg_parser (
         end
       endcase
 
-      if (start_direct || start_waiting) begin
-        execute_buffer <= !execute_buffer;
-        execute_source <= start_waiting ? packet_source : header_source;
-        execute_length <= start_waiting ? payload_length : header_length;
+      if (execute_start) begin
+        execute_base   <= queue_base[queue_read];
+        execute_length <= queue_length[queue_read];
+        execute_source <= queue_source[queue_read];
         pointer        <= 8'd0;
         state          <= COMMAND;
       end

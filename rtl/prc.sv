@@ -93,7 +93,6 @@ module prc #(
   logic [63:0]  cfg_data;
   logic [7:0]   cfg_keep;
   logic         cfg_last;
-  logic         cfg_busy;
   logic         cfg_room;
   logic         fifo_write;
   logic [2:0]   fifo_write_index;
@@ -123,7 +122,6 @@ module prc #(
     .cfg_data         (cfg_data),
     .cfg_keep         (cfg_keep),
     .cfg_last         (cfg_last),
-    .cfg_busy         (cfg_busy),
     .cfg_room         (cfg_room),
     .fifo_write       (fifo_write),
     .fifo_write_index (fifo_write_index),
@@ -168,7 +166,6 @@ module prc #(
     .cfg_data            (cfg_data),
     .cfg_keep            (cfg_keep),
     .cfg_last            (cfg_last),
-    .cfg_busy            (cfg_busy),
     .cfg_room            (cfg_room),
     .coef_write          (coef_write),
     .coef_table          (coef_table),
