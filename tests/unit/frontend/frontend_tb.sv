@@ -9,11 +9,17 @@ module frontend_tb;
   localparam logic [7:0] SLICE  = 8'h23;
   localparam logic [7:0] SOURCE = 8'h41;
 
+  localparam int RING_ENTRIES = 128;
+  localparam int ROOM_LIMIT   = 120;
+  localparam int WAIT_LIMIT   = 5;
+  localparam int STORED_BEATS = 33;
+
   typedef struct {
     logic [63:0] data;
     logic [7:0]  keep;
     logic [7:0]  user;
     logic        last;
+    int          packet;
   } beat_t;
 
   typedef byte unsigned byte_list_t [$];
@@ -28,6 +34,13 @@ module frontend_tb;
     BAD_KEEP,
     LATE_LAST
   } fault_t;
+
+  typedef enum int {
+    GOOD,
+    FRAMING,
+    CRC,
+    FOREIGN
+  } verdict_t;
 
   // ----------------------------------------------------------------------------
   // Design under test
@@ -54,7 +67,7 @@ module frontend_tb;
   logic [63:0]  cfg_data;
   logic [7:0]   cfg_keep;
   logic         cfg_last;
-  logic         cfg_done;
+  logic         cfg_room;
   logic         fifo_write;
   logic [2:0]   fifo_write_index;
   logic [255:0] fifo_vector;
@@ -107,7 +120,7 @@ module frontend_tb;
     .cfg_data         (cfg_data),
     .cfg_keep         (cfg_keep),
     .cfg_last         (cfg_last),
-    .cfg_done         (cfg_done),
+    .cfg_room         (cfg_room),
     .fifo_write       (fifo_write),
     .fifo_write_index (fifo_write_index),
     .fifo_vector      (fifo_vector),
@@ -129,7 +142,7 @@ module frontend_tb;
     .cfg_data            (cfg_data),
     .cfg_keep            (cfg_keep),
     .cfg_last            (cfg_last),
-    .cfg_done            (cfg_done),
+    .cfg_room            (cfg_room),
     .coef_write          (coef_write),
     .coef_table          (coef_table),
     .coef_address        (coef_address),
@@ -223,19 +236,43 @@ module frontend_tb;
   // Expected effects, filled in stream order by the packet model
   // ----------------------------------------------------------------------------
 
+  // Every command gets a number in stream order, and each effect carries
+  // the number of its command
+  typedef struct {
+    logic [9:0]  address;
+    logic [31:0] data;
+    int          command;
+  } weight_t;
+
+  typedef struct {
+    logic        table_select;
+    logic [7:0]  address;
+    logic [63:0] data;
+    int          command;
+  } coef_t;
+
+  typedef struct {
+    logic [3:0] value;
+    int         command;
+  } segment_t;
+
+  typedef struct {
+    logic [4:0] control;
+    int         command;
+  } bank_t;
+
   typedef struct {
     logic [7:0]  destination;
-    logic [15:0] crc_errors;
-    logic [15:0] framing_errors;
     logic [15:0] command_errors;
     logic [7:0]  flags;
     int          packet;
+    int          command;
   } status_t;
 
-  logic [41:0] weight_expected [$];
-  logic [72:0] coef_expected [$];
-  logic [3:0]  segment_expected [$];
-  logic [4:0]  bank_expected [$];
+  weight_t     weight_expected [$];
+  coef_t       coef_expected [$];
+  segment_t    segment_expected [$];
+  bank_t       bank_expected [$];
   status_t     status_expected [$];
 
   int          model_crc_errors = 0;
@@ -247,6 +284,8 @@ module frontend_tb;
   bit          model_shadow_written = 1'b0;
   bit          merge_status = 1'b0;
   int          packets_sent = 0;
+  int          packets_judged = 0;
+  int          commands = 0;
 
   function automatic int little(input byte_list_t payload, input int position, input int count);
     int value;
@@ -258,18 +297,19 @@ module frontend_tb;
   endfunction
 
   // Commands of section 6.3, executed on a packet that passed
-  task automatic execute_model(input byte_list_t payload, input logic [7:0] source);
+  task automatic execute_model(input byte_list_t payload, input logic [7:0] source, input bit merge);
     int  pointer;
     int  length;
     bit  status_seen;
     length      = payload.size();
     pointer     = 0;
-    status_seen = merge_status;
+    status_seen = merge;
     while (pointer < length) begin
       int opcode;
       int remaining;
       opcode    = payload[pointer];
       remaining = length - pointer;
+      commands++;
       case (opcode)
         1: begin
           int address;
@@ -285,7 +325,11 @@ module frontend_tb;
             return;
           end
           for (int word = 0; word < count; word++) begin
-            weight_expected.push_back({10'((address + word) % 1024), 32'(little(payload, pointer + 4 + 4 * word, 4))});
+            weight_t entry;
+            entry.address = 10'((address + word) % 1024);
+            entry.data    = 32'(little(payload, pointer + 4 + 4 * word, 4));
+            entry.command = commands;
+            weight_expected.push_back(entry);
           end
           model_shadow_written = 1'b1;
           pointer += 4 + 4 * count;
@@ -306,24 +350,31 @@ module frontend_tb;
             return;
           end
           for (int word = 0; word < count; word++) begin
-            logic [63:0] data;
-            data = {32'(little(payload, pointer + 8 + 8 * word, 4)), 32'(little(payload, pointer + 4 + 8 * word, 4))};
-            coef_expected.push_back({1'(table_number), 8'((address + word) % 256), data});
+            coef_t entry;
+            entry.table_select = 1'(table_number);
+            entry.address      = 8'((address + word) % 256);
+            entry.data         = {32'(little(payload, pointer + 8 + 8 * word, 4)), 32'(little(payload, pointer + 4 + 8 * word, 4))};
+            entry.command      = commands;
+            coef_expected.push_back(entry);
           end
           pointer += 4 + 8 * count;
         end
         3: begin
+          segment_t entry;
           if (remaining < 2 || payload[pointer + 1] > 15) begin
             model_command_errors++;
             return;
           end
-          segment_expected.push_back(4'(payload[pointer + 1]));
+          entry.value   = 4'(payload[pointer + 1]);
+          entry.command = commands;
+          segment_expected.push_back(entry);
           model_armed   = 1'b1;
           model_segment = payload[pointer + 1];
           pointer += 2;
         end
         4: begin
           logic [7:0] control;
+          bank_t      entry;
           if (remaining < 2) begin
             model_command_errors++;
             return;
@@ -333,7 +384,9 @@ module frontend_tb;
             model_command_errors++;
             return;
           end
-          bank_expected.push_back({control[7], control[3:0]});
+          entry.control = {control[7], control[3:0]};
+          entry.command = commands;
+          bank_expected.push_back(entry);
           model_bank ^= control[7];
           if (control[7]) begin
             model_shadow_written = 1'b0;
@@ -344,11 +397,10 @@ module frontend_tb;
           if (!status_seen) begin
             status_t entry;
             entry.destination    = source;
-            entry.crc_errors     = 16'(model_crc_errors);
-            entry.framing_errors = 16'(model_framing_errors);
             entry.command_errors = 16'(model_command_errors);
             entry.flags          = {4'(model_segment), 1'b0, model_shadow_written, model_armed, model_bank};
-            entry.packet         = packets_sent;
+            entry.packet         = packets_judged;
+            entry.command        = commands;
             status_expected.push_back(entry);
           end
           status_seen = 1'b1;
@@ -363,11 +415,66 @@ module frontend_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Packet judgement of section 6.2, on the beats that reach the parser
+  // ----------------------------------------------------------------------------
+
+  function automatic verdict_t judge(input beat_t beats [$], output byte_list_t payload, output logic [7:0] source);
+    byte_list_t  bytes;
+    byte_list_t  covered;
+    int          length;
+    logic [7:0]  destination;
+    payload = {};
+    source  = 8'd0;
+    if (beats.size() > STORED_BEATS) begin
+      return FRAMING;
+    end
+    foreach (beats[index]) begin
+      logic [7:0] keep;
+      keep = beats[index].keep;
+      if (index < beats.size() - 1 && keep != 8'hFF) begin
+        return FRAMING;
+      end
+      if (index == beats.size() - 1 && !(keep inside {8'h01, 8'h03, 8'h07, 8'h0F, 8'h1F, 8'h3F, 8'h7F, 8'hFF})) begin
+        return FRAMING;
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        if (keep[lane]) begin
+          bytes.push_back(beats[index].data[8*lane +: 8]);
+        end
+      end
+    end
+    if (bytes.size() < 4 || bytes[0] != 8'h7E) begin
+      return FRAMING;
+    end
+    length = bytes[3];
+    if (bytes.size() != length + 7 || bytes[length + 6] != 8'h7F) begin
+      return FRAMING;
+    end
+    for (int index = 1; index < length + 4; index++) begin
+      covered.push_back(bytes[index]);
+    end
+    if (crc_serial(covered) != {bytes[length + 4], bytes[length + 5]}) begin
+      return CRC;
+    end
+    destination = bytes[1];
+    source      = bytes[2];
+    if (destination != SLICE && destination != 8'hFF) begin
+      return FOREIGN;
+    end
+    for (int index = 4; index < length + 4; index++) begin
+      payload.push_back(bytes[index]);
+    end
+    return GOOD;
+  endfunction
+
+  // ----------------------------------------------------------------------------
   // Beat sources
   // ----------------------------------------------------------------------------
 
-  beat_t sample_queue [$];
-  beat_t cfg_queue [$];
+  beat_t    sample_queue [$];
+  beat_t    cfg_queue [$];
+  verdict_t packet_verdict [int];
+  bit       packet_merge [int];
 
   task automatic send_packet(input logic [7:0] destination, input byte_list_t payload, input fault_t fault);
     byte_list_t  bytes;
@@ -401,10 +508,11 @@ module frontend_tb;
     beats = (bytes.size() + 7) / 8;
     for (int beat = 0; beat < beats; beat++) begin
       beat_t entry;
-      entry.data = '0;
-      entry.keep = '0;
-      entry.user = 8'h80;
-      entry.last = (beat == beats - 1);
+      entry.data   = '0;
+      entry.keep   = '0;
+      entry.user   = 8'h80;
+      entry.last   = (beat == beats - 1);
+      entry.packet = packets_sent;
       for (int lane = 0; lane < 8; lane++) begin
         if (8 * beat + lane < bytes.size()) begin
           entry.data[8*lane +: 8] = bytes[8 * beat + lane];
@@ -417,14 +525,17 @@ module frontend_tb;
       cfg_queue.push_back(entry);
     end
 
-    // Packet judgement of section 6.2
+    // Outcome that the packet was built for, held against the judgement
     if (fault inside {BAD_START, BAD_STOP, COUNT_LOW, COUNT_HIGH, BAD_KEEP, LATE_LAST}) begin
-      model_framing_errors++;
+      packet_verdict[packets_sent] = FRAMING;
     end else if (fault == BAD_CRC) begin
-      model_crc_errors++;
+      packet_verdict[packets_sent] = CRC;
     end else if (destination == SLICE || destination == 8'hFF) begin
-      execute_model(payload, SOURCE);
+      packet_verdict[packets_sent] = GOOD;
+    end else begin
+      packet_verdict[packets_sent] = FOREIGN;
     end
+    packet_merge[packets_sent] = merge_status;
     packets_sent++;
   endtask
 
@@ -435,10 +546,11 @@ module frontend_tb;
     for (int vector = 0; vector < count; vector++) begin
       for (int pair = 0; pair < 4; pair++) begin
         beat_t entry;
-        entry.data = {$urandom, $urandom};
-        entry.keep = 8'hFF;
-        entry.user = {2'b00, 3'(2 * pair + 1), 3'(2 * pair)};
-        entry.last = 1'b0;
+        entry.data   = {$urandom, $urandom};
+        entry.keep   = 8'hFF;
+        entry.user   = {2'b00, 3'(2 * pair + 1), 3'(2 * pair)};
+        entry.last   = 1'b0;
+        entry.packet = -1;
         sample_queue.push_back(entry);
       end
       vectors_queued++;
@@ -447,10 +559,11 @@ module frontend_tb;
 
   task automatic queue_sample_beat(input logic [7:0] user, input logic [7:0] keep);
     beat_t entry;
-    entry.data = {$urandom, $urandom};
-    entry.keep = keep;
-    entry.user = user;
-    entry.last = 1'b0;
+    entry.data   = {$urandom, $urandom};
+    entry.keep   = keep;
+    entry.user   = user;
+    entry.last   = 1'b0;
+    entry.packet = -1;
     sample_queue.push_back(entry);
   endtask
 
@@ -500,7 +613,6 @@ module frontend_tb;
   bit lose_frame = 1'b0;
   int room_percent = 100;
   int frame_phase = 0;
-  bit skip_next_start = 1'b0;
 
   always @(negedge q_clk) begin
     frame_phase   = (frame_phase + 1) % 8;
@@ -583,13 +695,10 @@ module frontend_tb;
   bit           take_expected = 1'b0;
   bit           room_previous = 1'b0;
   bit           ready_expected = 1'b0;
-  bit           hold = 1'b0;
   int           model_vector_errors = 0;
   int           model_skipped = 0;
   int           model_resync = 0;
   int           block_starts = 0;
-  int           last_beats = 0;
-  int           done_pulses = 0;
   int           max_fill = 0;
   int           all_writes = 0;
   int           all_takes = 0;
@@ -597,12 +706,48 @@ module frontend_tb;
   int           all_resync = 0;
   int           weights_seen = 0;
   int           coefs_seen = 0;
+  int           segments_seen = 0;
   int           ready_first_taken = 0;
   bit           ready_previous = 1'b0;
   logic [4:0]   bank_held;
   bit           request_previous = 1'b0;
+  bit           done_previous = 1'b0;
   bit           status_previous = 1'b0;
   logic [159:0] status_held;
+
+  // Packet buffer model of section 5.3: entries held by each packet in the
+  // ring, oldest first, the head executing or waiting
+  bit           relay_valid = 1'b0;
+  beat_t        relay_beat;
+  beat_t        receive_beats [$];
+  int           receive_stored = 0;
+  bit           cut_packets [int];
+  int           ring_entries [$];
+  int           ring_waiting = 0;
+  bit           ring_executing = 1'b0;
+  bit           room_model = 1'b1;
+  bit           room_model_previous = 1'b1;
+  int           ring_total = 0;
+  int           most_entries = 0;
+  int           most_waiting = 0;
+  int           room_low_cycles = 0;
+  int           room_falls = 0;
+  int           packets_good = 0;
+  int           packets_started = 0;
+  int           packets_dropped = 0;
+
+  // Command order and open bank commands
+  int           last_command = 0;
+  int           bank_open [$];
+  bit           coef_previous = 1'b0;
+  bit           accept_previous = 1'b0;
+
+  // Parser error counters as the model holds them in each cycle, and the
+  // cycle in which the parser sampled them for a status packet
+  int           crc_history [int];
+  int           framing_history [int];
+  bit           sample_seen = 1'b0;
+  int           sample_cycle = 0;
 
   task automatic model_sample_beat(input beat_t entry, input bit clear);
     bit clean;
@@ -640,13 +785,72 @@ module frontend_tb;
     end
   endtask
 
+  // Commands take effect in stream order, and none after an open bank command
+  task automatic check_order(input int command, input string name);
+    if (command < last_command) begin
+      fail($sformatf("%s of command %0d after an effect of command %0d", name, command, last_command));
+    end else begin
+      last_command = command;
+    end
+    if (bank_open.size() > 0 && bank_open[0] < command) begin
+      fail($sformatf("%s of command %0d while bank command %0d is open", name, command, bank_open[0]));
+    end
+  endtask
+
+  // A configuration beat at the parser input
+  task automatic receive_beat(input beat_t beat);
+    byte_list_t payload;
+    logic [7:0] source;
+    verdict_t   verdict;
+    bit         whole;
+    receive_beats.push_back(beat);
+    if (!beat.last) begin
+      if (receive_stored < STORED_BEATS) begin
+        receive_stored++;
+      end
+      return;
+    end
+
+    verdict = judge(receive_beats, payload, source);
+    whole   = !cut_packets.exists(beat.packet);
+    foreach (receive_beats[index]) begin
+      whole &= receive_beats[index].packet == beat.packet;
+    end
+    if (whole && packet_verdict[beat.packet] != verdict) begin
+      fail($sformatf("bench judged packet %0d as %s, built as %s", beat.packet, verdict.name(), packet_verdict[beat.packet].name()));
+    end
+
+    snapshot[packets_judged][0] = vector_errors;
+    snapshot[packets_judged][1] = skipped_frames;
+    snapshot[packets_judged][2] = resync_frames;
+    case (verdict)
+      FRAMING: model_framing_errors++;
+      CRC:     model_crc_errors++;
+      GOOD: begin
+        ring_entries.push_back(2 * receive_beats.size());
+        ring_waiting++;
+        ring_total += 2 * receive_beats.size();
+        packets_good++;
+        execute_model(payload, source, whole && packet_merge[beat.packet]);
+      end
+      default: begin
+      end
+    endcase
+    packets_judged++;
+    receive_beats.delete();
+    receive_stored = 0;
+  endtask
+
   always @(posedge q_clk) begin
-    bit clear;
-    bit resets;
-    int fill;
+    bit           clear;
+    bit           resets;
+    int           fill;
+    int           used;
     cycle++;
     clear  = rst_q || rst_half_q;
     resets = rst_q || rst_half_q || rst_core_q;
+    crc_history[cycle]     = model_crc_errors;
+    framing_history[cycle] = model_framing_errors;
 
     // Counters seen now hold every event up to the last cycle
     if (vector_errors !== 16'(model_vector_errors) || skipped_frames !== 16'(model_skipped) || resync_frames !== 16'(model_resync)) begin
@@ -729,20 +933,97 @@ module frontend_tb;
       beat_held      = 1'b1;
     end
 
-    // Configuration packets end with ready held low until cfg_done
-    if (s_axis_tvalid && s_axis_tready && s_axis_tuser[7] && s_axis_tlast) begin
-      snapshot[last_beats][0] = vector_errors;
-      snapshot[last_beats][1] = skipped_frames;
-      snapshot[last_beats][2] = resync_frames;
-      last_beats++;
-      hold = 1'b1;
-    end else if (cfg_done) begin
-      hold = 1'b0;
+    // Configuration beats reach the parser one cycle after they are taken
+    if (cfg_valid !== relay_valid) begin
+      fail($sformatf("cfg_valid %b, expected %b", cfg_valid, relay_valid));
+    end else if (relay_valid && (cfg_data !== relay_beat.data || cfg_keep !== relay_beat.keep || cfg_last !== relay_beat.last)) begin
+      fail($sformatf("configuration beat %h %h %b, expected %h %h %b", cfg_data, cfg_keep, cfg_last,
+                     relay_beat.data, relay_beat.keep, relay_beat.last));
     end
-    if (cfg_done) begin
-      done_pulses++;
+
+    // Packet buffer room. The parser's read pointer marks the entries that
+    // execution has read past, and a packet leaves the ring when its
+    // execution ends.
+    if (ring_executing && u_parser.state == 0) begin
+      void'(ring_entries.pop_front());
+      ring_executing = 1'b0;
     end
-    ready_expected = !resets && fill <= 6 && !hold;
+    used = 2 * receive_stored - (ring_executing ? int'(u_parser.pointer) / 4 : 0);
+    foreach (ring_entries[index]) begin
+      used += ring_entries[index];
+    end
+    room_model = (used <= ROOM_LIMIT) && (ring_waiting <= WAIT_LIMIT);
+    if (cfg_room !== room_model) begin
+      fail($sformatf("cfg_room %b with %0d entries taken and %0d packets waiting", cfg_room, used, ring_waiting));
+    end
+    if (used > RING_ENTRIES) begin
+      fail($sformatf("packet buffer holds %0d entries", used));
+    end
+    if (used > most_entries) begin
+      most_entries = used;
+    end
+    if (ring_waiting > most_waiting) begin
+      most_waiting = ring_waiting;
+    end
+    if (!room_model) begin
+      room_low_cycles++;
+      if (room_model_previous) begin
+        room_falls++;
+      end
+    end
+    room_model_previous = room_model;
+
+    // Parser events at this edge
+    if (rst_q) begin
+      foreach (receive_beats[index]) begin
+        cut_packets[receive_beats[index].packet] = 1'b1;
+      end
+      if (relay_valid) begin
+        cut_packets[relay_beat.packet] = 1'b1;
+      end
+      if (s_axis_tvalid && s_axis_tready && s_axis_tuser[7]) begin
+        cut_packets[cfg_queue[0].packet] = 1'b1;
+      end
+      packets_dropped += ring_waiting;
+      receive_beats.delete();
+      receive_stored = 0;
+      ring_entries.delete();
+      ring_waiting   = 0;
+      ring_executing = 1'b0;
+    end else begin
+      if (u_parser.execute_start) begin
+        if (ring_executing) begin
+          void'(ring_entries.pop_front());
+        end
+        if (ring_waiting == 0) begin
+          fail("parser started a packet that the model does not hold");
+          ring_executing = 1'b0;
+        end else begin
+          ring_waiting--;
+          ring_executing = 1'b1;
+          packets_started++;
+        end
+      end
+      if (cfg_valid) begin
+        beat_t beat;
+        beat.data   = cfg_data;
+        beat.keep   = cfg_keep;
+        beat.user   = 8'h80;
+        beat.last   = cfg_last;
+        beat.packet = relay_beat.packet;
+        receive_beat(beat);
+      end
+    end
+
+    relay_valid = s_axis_tvalid && s_axis_tready && s_axis_tuser[7] && !rst_q;
+    if (relay_valid) begin
+      relay_beat.data   = s_axis_tdata;
+      relay_beat.keep   = s_axis_tkeep;
+      relay_beat.last   = s_axis_tlast;
+      relay_beat.packet = cfg_queue[0].packet;
+    end
+
+    ready_expected = !resets && fill <= 6 && room_model;
 
     // Command effects
     if (weight_write) begin
@@ -753,33 +1034,46 @@ module frontend_tb;
       if (weight_expected.size() == 0) begin
         fail($sformatf("unexpected weight write %h %h", weight_address, weight_data));
       end else begin
-        logic [41:0] expected;
+        weight_t expected;
         expected = weight_expected.pop_front();
-        if ({weight_address, weight_data} !== expected) begin
-          fail($sformatf("weight write %h %h, expected %h %h", weight_address, weight_data, expected[41:32], expected[31:0]));
+        if ({weight_address, weight_data} !== {expected.address, expected.data}) begin
+          fail($sformatf("weight write %h %h, expected %h %h", weight_address, weight_data, expected.address, expected.data));
         end
+        check_order(expected.command, "weight write");
       end
+    end
+    if (coef_write && (!coef_previous || accept_previous) && coef_expected.size() > 0) begin
+      check_order(coef_expected[0].command, "coefficient word");
     end
     if (coef_write && coef_accept) begin
       coefs_seen++;
       if (coef_expected.size() == 0) begin
         fail("unexpected coefficient write");
       end else begin
-        logic [72:0] expected;
+        coef_t expected;
         expected = coef_expected.pop_front();
-        if ({coef_table, coef_address, coef_data} !== expected) begin
-          fail($sformatf("coefficient write %b %h %h, expected %h", coef_table, coef_address, coef_data, expected));
+        if ({coef_table, coef_address, coef_data} !== {expected.table_select, expected.address, expected.data}) begin
+          fail($sformatf("coefficient write %b %h %h, expected %b %h %h", coef_table, coef_address, coef_data,
+                         expected.table_select, expected.address, expected.data));
         end
       end
     end
+    coef_previous   = coef_write;
+    accept_previous = coef_write && coef_accept;
     if (segment_write) begin
+      segments_seen++;
       if (!engine_ready) begin
         fail("segment write while the engine is busy");
       end
       if (segment_expected.size() == 0) begin
         fail("unexpected segment write");
-      end else if (segment_value !== segment_expected.pop_front()) begin
-        fail("segment value differs");
+      end else begin
+        segment_t expected;
+        expected = segment_expected.pop_front();
+        if (segment_value !== expected.value) begin
+          fail("segment value differs");
+        end
+        check_order(expected.command, "segment write");
       end
     end
 
@@ -791,8 +1085,14 @@ module frontend_tb;
       bank_held = {bank_swap, bank_set};
       if (bank_expected.size() == 0) begin
         fail("unexpected bank request");
-      end else if (bank_held !== bank_expected.pop_front()) begin
-        fail("bank command differs");
+      end else begin
+        bank_t expected;
+        expected = bank_expected.pop_front();
+        if (bank_held !== expected.control) begin
+          fail("bank command differs");
+        end
+        check_order(expected.command, "bank request");
+        bank_open.push_back(expected.command);
       end
     end
     if (bank_request && request_previous && {bank_swap, bank_set} !== bank_held) begin
@@ -801,12 +1101,24 @@ module frontend_tb;
     if (!bank_request && request_previous && !bank_done && !rst_core_q) begin
       fail("bank request fell before done");
     end
-    if (bank_request && !bank_done && s_axis_tvalid && s_axis_tready && s_axis_tuser[7]) begin
-      fail("configuration beat taken while a bank command is open");
+    if (bank_done && !done_previous && bank_request && bank_open.size() > 0) begin
+      void'(bank_open.pop_front());
+    end
+    if (rst_core_q) begin
+      bank_open.delete();
     end
     request_previous = bank_request;
+    done_previous    = bank_done;
 
-    // Status packets
+    // Status packets. A request that does not merge samples the counters
+    // in the cycle before the parser enters STATUS_LOW.
+    if (u_parser.state.name() == "STATUS_LOW") begin
+      sample_seen  = 1'b1;
+      sample_cycle = cycle - 1;
+      if (status_expected.size() > 0) begin
+        check_order(status_expected[0].command, "status sample");
+      end
+    end
     if (status_toggle && !status_previous) begin
       check_status();
       status_held = status_words;
@@ -829,7 +1141,20 @@ module frontend_tb;
       model_vector_errors  = 0;
       model_skipped        = 0;
       model_resync         = 0;
-      hold                 = 1'b0;
+      model_crc_errors     = 0;
+      model_framing_errors = 0;
+      model_command_errors = 0;
+      model_armed          = 1'b0;
+      model_segment        = 0;
+      model_shadow_written = 1'b0;
+      sample_seen          = 1'b0;
+      weight_expected.delete();
+      coef_expected.delete();
+      segment_expected.delete();
+      bank_expected.delete();
+      status_expected.delete();
+      // A bank command that already waits for its boundary still applies
+      model_bank = active_bank ^ (bank_request && !bank_done && bank_swap);
     end
   end
 
@@ -852,17 +1177,27 @@ module frontend_tb;
     end
     if (status_expected.size() == 0) begin
       fail("unexpected status packet");
+      sample_seen = 1'b0;
       return;
     end
     entry = status_expected.pop_front();
     if (bytes[1] != entry.destination) begin
       fail("status destination differs");
     end
-    if (status_words[47:32] !== entry.crc_errors || status_words[63:48] !== entry.framing_errors ||
-        status_words[79:64] !== entry.command_errors) begin
-      fail($sformatf("status parser counters %0d %0d %0d, expected %0d %0d %0d", status_words[47:32], status_words[63:48],
-                     status_words[79:64], entry.crc_errors, entry.framing_errors, entry.command_errors));
+    if (status_words[79:64] !== entry.command_errors) begin
+      fail($sformatf("status command errors %0d, expected %0d", status_words[79:64], entry.command_errors));
     end
+
+    // CRC and framing errors count at each packet's last beat, so a request
+    // sees those of packets received up to its execution
+    if (!sample_seen) begin
+      fail("status packet without a sample");
+    end else if (status_words[47:32] !== 16'(crc_history[sample_cycle]) || status_words[63:48] !== 16'(framing_history[sample_cycle])) begin
+      fail($sformatf("status CRC and framing errors %0d %0d, expected %0d %0d at cycle %0d", status_words[47:32], status_words[63:48],
+                     crc_history[sample_cycle], framing_history[sample_cycle], sample_cycle));
+    end
+    sample_seen = 1'b0;
+
     if (bytes[16] != entry.flags) begin
       fail($sformatf("status flags %h, expected %h", bytes[16], entry.flags));
     end
@@ -888,7 +1223,8 @@ module frontend_tb;
   task automatic wait_config_idle();
     do begin
       @(negedge q_clk);
-    end while (cfg_queue.size() > 0 || offer_cfg && offering || hold || u_parser.state != 0 ||
+    end while (cfg_queue.size() > 0 || offer_cfg && offering || relay_valid || receive_beats.size() > 0 ||
+               ring_entries.size() > 0 || u_parser.state != 0 || coef_write ||
                status_toggle || status_taken_toggle || bank_request || bank_done);
     wait_cycles(4);
   endtask
@@ -900,10 +1236,19 @@ module frontend_tb;
     wait_cycles(4);
   endtask
 
+  task automatic wait_config_sent();
+    do begin
+      @(negedge q_clk);
+    end while (cfg_queue.size() > 0 || offer_cfg && offering);
+    wait_cycles(4);
+  endtask
+
   task automatic pulse_reset(input int which);
     bit bank_before_reset;
+    int words_waiting;
     @(negedge q_clk);
     bank_before_reset = active_bank;
+    words_waiting     = weight_expected.size();
     if (which == 0) rst_q = 1'b1;
     if (which == 1) rst_half_q = 1'b1;
     if (which == 2) rst_core_q = 1'b1;
@@ -911,20 +1256,13 @@ module frontend_tb;
     rst_q      = 1'b0;
     rst_half_q = 1'b0;
     rst_core_q = 1'b0;
-    if (which == 0) begin
-      model_crc_errors     = 0;
-      model_framing_errors = 0;
-      model_command_errors = 0;
-      model_armed          = 1'b0;
-      model_segment        = 0;
-      model_shadow_written = 1'b0;
-    end
     // A core reset clears the flag only where it changes the active bank:
     // the bank that the bench's handshake shows, since an open swap command
-    // ends with the reset unapplied
+    // ends with the reset unapplied. Words that were still to be written
+    // land in the new shadow bank after the change and set it again.
     if (which == 2) begin
       if (bank_before_reset) begin
-        model_shadow_written = 1'b0;
+        model_shadow_written = words_waiting > 0;
       end
       model_bank = 1'b0;
     end
@@ -968,9 +1306,33 @@ module frontend_tb;
   byte_list_t bank_set_9 = '{8'h04, 8'h09};
   byte_list_t status_command = '{8'h05};
 
+  // Packets of one to 33 beats, weights and coefficients mostly
+  task automatic send_mixed(input int count);
+    for (int packet = 0; packet < count; packet++) begin
+      byte_list_t payload;
+      byte_list_t bank;
+      bank = '{8'h04, 8'($urandom_range(15))};
+      case ($urandom_range(11))
+        0, 1, 2, 3: payload = weights_command($urandom_range(1023), $urandom_range(62, 1));
+        4, 5:       payload = coefs_command($urandom_range(1), $urandom_range(255), $urandom_range(31, 1));
+        6:          payload = concat(concat(weights_command($urandom_range(1023), $urandom_range(12, 1)),
+                                            coefs_command($urandom_range(1), $urandom_range(255), $urandom_range(6, 1))), bank);
+        7:          payload = '{};
+        8:          payload = concat(weights_command($urandom_range(1023), $urandom_range(3, 1)), bank_swap_3);
+        9:          payload = '{8'h03, 8'($urandom_range(15))};
+        10:         payload = weights_command($urandom_range(1023), 62);
+        default:    payload = weights_command($urandom_range(1023), $urandom_range(2, 1));
+      endcase
+      send_packet(($urandom_range(7) == 0) ? 8'hFF : SLICE, payload, CLEAN);
+    end
+  endtask
+
   initial begin
     byte_list_t payload;
     byte_list_t check;
+    int         baseline;
+    int         falls_before;
+    int         effects_before;
 
     // Check value of the CRC model
     check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
@@ -1085,6 +1447,120 @@ module frontend_tb;
     wait_config_idle();
     wait_samples_idle();
 
+    // Mixed packets back to back, so that the ring wraps many times
+    idle_percent = 0;
+    baseline     = ring_total;
+    falls_before = room_falls;
+    queue_vectors(150);
+    send_mixed(70);
+    wait_config_idle();
+    wait_samples_idle();
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+    if (ring_total - baseline < 4 * RING_ENTRIES) begin
+      fail($sformatf("mixed packets took %0d entries, under four turns of the ring", ring_total - baseline));
+    end
+    if (room_falls == falls_before) begin
+      fail("mixed packets never filled the packet buffer");
+    end
+
+    // Short packets right behind a packet of 62 weight words (33 beats)
+    most_waiting = 0;
+    for (int round = 0; round < 3; round++) begin
+      send_packet(SLICE, weights_command($urandom_range(1023), 62), CLEAN);
+      send_packet(SLICE, weights_command($urandom_range(1023), 1), CLEAN);
+      send_packet(SLICE, '{}, CLEAN);
+      send_packet(SLICE, bank_set_9, CLEAN);
+      send_packet(SLICE, coefs_command(round % 2, $urandom_range(255), 1), CLEAN);
+      send_packet(8'hFF, weights_command($urandom_range(1023), 2), CLEAN);
+      send_packet(SLICE, weights_command($urandom_range(1023), 1), BAD_CRC);
+      send_packet(SLICE, weights_command($urandom_range(1023), 3), CLEAN);
+    end
+    wait_config_idle();
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+    if (most_waiting < 4) begin
+      fail($sformatf("at most %0d short packets waited behind a maximum packet", most_waiting));
+    end
+
+    // Buffer full behind a bank command that waits, samples alongside:
+    // first by packets of one beat, then by entries
+    for (int round = 0; round < 2; round++) begin
+      queue_vectors(60);
+      falls_before = room_falls;
+      bank_hold = 1'b1;
+      send_packet(SLICE, bank_swap_3, CLEAN);
+      if (round == 0) begin
+        repeat (12) send_packet(SLICE, '{}, CLEAN);
+      end
+      repeat (6) send_packet(SLICE, weights_command($urandom_range(1023), 40), CLEAN);
+      wait_cycles(300);
+      if (room_falls == falls_before || cfg_room || s_axis_tready) begin
+        fail($sformatf("buffer not full behind the bank command (round %0d)", round));
+      end
+      if (round == 0 && ring_waiting <= WAIT_LIMIT) begin
+        fail("queue of waiting packets not full behind the bank command");
+      end
+      if (round == 1 && most_entries <= ROOM_LIMIT) begin
+        fail("entries not filled behind the bank command");
+      end
+      bank_hold = 1'b0;
+      wait_config_idle();
+      wait_samples_idle();
+    end
+
+    // Buffer full behind segment commands that wait for the engine
+    queue_vectors(60);
+    falls_before = room_falls;
+    payload = '{8'h03, 8'h01, 8'h03, 8'h02, 8'h03, 8'h03, 8'h03, 8'h04, 8'h03, 8'h05, 8'h03, 8'h06};
+    send_packet(SLICE, payload, CLEAN);
+    repeat (8) send_packet(SLICE, weights_command($urandom_range(1023), 40), CLEAN);
+    wait_config_idle();
+    wait_samples_idle();
+    if (room_falls == falls_before) begin
+      fail("buffer not full behind the segment commands");
+    end
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // rst_q drops the packets that wait behind a bank command
+    bank_hold = 1'b1;
+    send_packet(SLICE, bank_swap_3, CLEAN);
+    send_packet(SLICE, weights_command(10'h2A0, 20), CLEAN);
+    send_packet(SLICE, coefs_command(1, 8'h40, 4), CLEAN);
+    send_packet(SLICE, segment_5, CLEAN);
+    send_packet(SLICE, status_command, CLEAN);
+    send_packet(SLICE, concat(bank_set_9, weights_command(10'h2C0, 2)), CLEAN);
+    wait_config_sent();
+    if (ring_waiting != 5 || !bank_request) begin
+      fail($sformatf("%0d packets wait behind the bank command before rst_q", ring_waiting));
+    end
+    effects_before = weights_seen + coefs_seen + segments_seen + status_packets + bank_applied;
+    pulse_reset(0);
+    bank_hold = 1'b0;
+    wait_cycles(150);
+    if (weights_seen + coefs_seen + segments_seen + status_packets + bank_applied != effects_before + 1) begin
+      fail("packets dropped by rst_q took effect, or the open bank command did not apply");
+    end
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // rst_q in mid-execution keeps the words written before it
+    baseline = weights_seen;
+    send_packet(SLICE, weights_command(10'h100, 62), CLEAN);
+    send_packet(SLICE, weights_command(10'h140, 4), CLEAN);
+    while (weights_seen < baseline + 20) begin
+      @(negedge q_clk);
+    end
+    pulse_reset(0);
+    wait_cycles(100);
+    if (weights_seen - baseline >= 62) begin
+      fail($sformatf("%0d words written across rst_q", weights_seen - baseline));
+    end
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+    idle_percent = 20;
+
     // rst_core_q ends an open bank command
     bank_hold = 1'b1;
     send_packet(SLICE, concat(bank_swap_3, weights_command(10'h3E0, 2)), CLEAN);
@@ -1101,18 +1577,33 @@ module frontend_tb;
     send_packet(SLICE, status_command, CLEAN);
     wait_config_idle();
 
-    // rst_q in mid-packet and mid-vector, with no source pause
+    // rst_q in mid-packet and mid-vector, with no source pause. The rest of
+    // the cut packet is a framing error.
     queue_vectors(40);
     payload = weights_command(10'h010, 40);
     payload[0] = 8'h7E;
     send_packet(SLICE, payload, CLEAN);
-    weight_expected.delete();
     wait_cycles(12);
     pulse_reset(0);
-    model_framing_errors = 1;
     wait_config_idle();
     wait_samples_idle();
+    if (model_framing_errors != 1) begin
+      fail("rst_q did not cut the packet");
+    end
     send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+
+    // A bank command that waits through rst_q goes ahead of later commands
+    bank_hold = 1'b1;
+    send_packet(SLICE, bank_swap_3, CLEAN);
+    while (!bank_request) begin
+      @(negedge q_clk);
+    end
+    pulse_reset(0);
+    send_packet(SLICE, weights_command(10'h3F0, 2), CLEAN);
+    send_packet(SLICE, status_command, CLEAN);
+    wait_cycles(80);
+    bank_hold = 1'b0;
     wait_config_idle();
 
     // rst_half_q in mid-traffic, and a resync frame
@@ -1140,8 +1631,9 @@ module frontend_tb;
                      weight_expected.size(), coef_expected.size(), segment_expected.size(), bank_expected.size(),
                      status_expected.size()));
     end
-    if (done_pulses != last_beats) begin
-      fail($sformatf("%0d cfg_done pulses for %0d last beats", done_pulses, last_beats));
+    if (ring_entries.size() != 0 || receive_beats.size() != 0 || packets_started + packets_dropped != packets_good) begin
+      fail($sformatf("%0d good packets, %0d started, %0d dropped by rst_q, %0d still held", packets_good, packets_started,
+                     packets_dropped, ring_entries.size()));
     end
     if (u_parser.crc_errors != 16'(model_crc_errors) || u_parser.framing_errors != 16'(model_framing_errors) ||
         u_parser.command_errors != 16'(model_command_errors)) begin
@@ -1152,6 +1644,8 @@ module frontend_tb;
              all_writes, all_takes, block_starts, max_fill, all_vector_errors, all_resync);
     $display("frontend: %0d packets, %0d weight words, %0d coefficient words, %0d bank changes, %0d status packets, %0d beats taken as ready rose",
              packets_sent, weights_seen, coefs_seen, bank_applied, status_packets, ready_first_taken);
+    $display("frontend: ring turned %0d times, at most %0d entries and %0d packets waiting, room low %0d times for %0d cycles",
+             ring_total / RING_ENTRIES, most_entries, most_waiting, room_falls, room_low_cycles);
     if (errors == 0) begin
       $display("frontend: PASS");
     end else begin
