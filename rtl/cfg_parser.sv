@@ -323,8 +323,11 @@ module cfg_parser (
   logic [2:0] queue_read;
   logic [3:0] queue_count;
 
+  // A bank command left open by rst_q still applies, so a packet after the
+  // reset waits for it
   assign packet_push   = packet_end && packet_good;
-  assign execute_start = (queue_count != 4'd0) && ((state == IDLE) || ((state == FINISH) && !coef_write));
+  assign execute_start = (queue_count != 4'd0) && !bank_request
+                      && ((state == IDLE) || ((state == FINISH) && !coef_write));
 
   always_ff @(posedge q_clk) begin
     if (packet_push) begin
