@@ -217,7 +217,8 @@ No sample is lost.
 
 The packet buffer holds 512 bytes in 128 entries of four bytes. A packet of
 B beats takes 2B entries from its first beat until its execution has read past
-them, so packets are received while earlier ones wait or execute. The buffer
+them (a longer packet than 33 beats, a framing error, holds 66 until its last
+beat), so packets are received while earlier ones wait or execute. The buffer
 cannot take a beat while more than 120 entries are taken or more than five
 packets wait to execute, and ``s_axis_tready`` is then low for sample beats
 too. Execution frees the entries of a weights or coefficients command at one
