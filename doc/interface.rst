@@ -215,21 +215,23 @@ packet buffer can take a beat. With ``m_axis_tready`` held low, the egress
 stops reserving room, vectors stay in the FIFOs, and ``s_axis_tready`` falls.
 No sample is lost.
 
-The packet buffer holds 512 bytes in 128 entries of four bytes. A packet of
-B beats takes 2B entries from its first beat until its execution has read past
-them (a longer packet than 33 beats, a framing error, holds 66 until its last
-beat), so packets are received while earlier ones wait or execute. The buffer
-cannot take a beat while more than 120 entries are taken or more than five
-packets wait to execute, and ``s_axis_tready`` is then low for sample beats
-too. Execution frees the entries of a weights or coefficients command at one
+The packet buffer holds 256 bytes in 64 entries of four bytes, in a ring. A
+packet of B beats takes 2B - 1 entries (64 for 33 beats) from its first beat
+until its execution has read past them, so packets are received while earlier
+ones wait or execute. The buffer cannot take a beat while the entries taken,
+counting two for each beat of the packet being received, exceed 59, or while
+two or more packets wait to execute. A packet alone in the buffer always
+fits, so then only the beat after its last beat waits for that room.
+``s_axis_tready`` is low for sample beats too while the buffer cannot take a
+beat. Execution frees the entries of a weights or coefficients command at one
 a ``clk_q`` cycle. Each command takes one cycle more, a status command three,
 and each packet two. A segment command also waits for a running evaluation
 (at most 300 ``clk_q`` cycles, section 8.3), a coefficient word waits while
 the engine reads, and a bank command waits for its precoding boundary
 (section 9.3). A source that sends configuration beats only in the four spare
 beats of each frame delivers one entry a ``clk_q`` cycle, as fast as weights
-and coefficients execute, so it fills the buffer only behind those waits or
-behind a long series of packets of one or two beats.
+and coefficients execute, so it meets the limits only behind those waits or
+behind short packets that arrive while two others wait.
 
 6 Configuration packets
 =======================

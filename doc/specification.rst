@@ -255,7 +255,7 @@ flow order, followed by the wrappers.
    ``axis_ingress``                      ``clk_q``          beat split, vector assembly and pair order check, lane FIFO
                                                             pointers, take decision, ``s_axis_tready`` register,
                                                             configuration beats to the parser, vector and frame counters
-   ``cfg_parser``                        ``clk_q``          packet framing, CRC-16 and address check, 512-byte packet
+   ``cfg_parser``                        ``clk_q``          packet framing, CRC-16 and address check, 256-byte packet
                                                             ring buffer, command execution, bank handshake, status packet
    ``coef_store``                        ``clk_q``          two ``sram_256x64`` for the Doppler and delay coefficients,
                                                             engine read ahead of configuration writes

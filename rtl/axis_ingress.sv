@@ -20,6 +20,7 @@ module axis_ingress (
   output logic [7:0]   cfg_keep,
   output logic         cfg_last,
   input  logic         cfg_room,
+  input  logic         cfg_alone,
   output logic         fifo_write,
   output logic [2:0]   fifo_write_index,
   output logic [255:0] fifo_vector,
@@ -201,12 +202,18 @@ module axis_ingress (
 
   // Ready is decided a cycle ahead, and up to three taken beats are not yet
   // in the fill count, so at most one more vector can complete behind it.
-  // cfg_room leaves the same margin in the parser's packet buffer.
+  // cfg_room leaves the same margin in the parser's packet buffer. A packet
+  // alone there always fits, but the beat after its last one may start the
+  // next packet, so that beat waits for cfg_room.
+  logic packet_ending;
+
+  assign packet_ending = beat_taken && s_axis_tuser[7] && s_axis_tlast;
+
   always_ff @(posedge q_clk) begin
     if (rst_q) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && cfg_room;
+      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && (cfg_room || (cfg_alone && !packet_ending));
     end
   end
 

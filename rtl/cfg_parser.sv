@@ -12,6 +12,7 @@ module cfg_parser (
   input  logic [7:0]   cfg_keep,
   input  logic         cfg_last,
   output logic         cfg_room,
+  output logic         cfg_alone,
   output logic         coef_write,
   output logic         coef_table,
   output logic [7:0]   coef_address,
@@ -153,44 +154,59 @@ module cfg_parser (
     end
   end
 
-  assign crc_next = crc_update(packet_first ? CRC_INITIAL : crc_value, cfg_data, crc_select);
-
-  // Status packet CRC, eight bytes a cycle
+  // The status packet borrows the CRC chain, eight bytes a cycle, in cycles
+  // without a configuration beat
+  logic        status_crc_step;
   logic [15:0] status_crc;
-  logic [15:0] status_crc_next;
+  logic [15:0] crc_seed;
+  logic [63:0] crc_bytes;
+  logic [7:0]  crc_bytes_select;
 
-  assign status_crc_next = crc_update((state == STATUS_LOW) ? CRC_INITIAL : status_crc,
-                                      (state == STATUS_LOW) ? status_words[71:8] : status_words[135:72], 8'hFF);
+  assign status_crc_step = ((state == STATUS_LOW) || (state == STATUS_HIGH)) && !cfg_valid;
+
+  always_comb begin
+    if (status_crc_step) begin
+      crc_seed         = (state == STATUS_LOW) ? CRC_INITIAL : status_crc;
+      crc_bytes        = (state == STATUS_LOW) ? status_words[71:8] : status_words[135:72];
+      crc_bytes_select = 8'hFF;
+    end else begin
+      crc_seed         = packet_first ? CRC_INITIAL : crc_value;
+      crc_bytes        = cfg_data;
+      crc_bytes_select = crc_select;
+    end
+  end
+
+  assign crc_next = crc_update(crc_seed, crc_bytes, crc_bytes_select);
 
   // ----------------------------------------------------------------------------
   // Packet buffer
   // ----------------------------------------------------------------------------
 
-  // A ring of 128 four-byte entries. Each packet starts at a base entry, and
+  // A ring of 64 four-byte entries. Each packet starts at a base entry, and
   // payload byte p lies in byte lane p mod 4 at entry base + p / 4. Byte 0 of
   // the payload is byte 4 of the first beat, so the low half of beat k fills
   // entry base + 2k - 1 and the high half entry base + 2k. Packets are
   // received behind the ones that wait or execute, and entries are freed as
   // the executing packet is read. Entry numbers carry a wrap bit.
 
-  logic [7:0]  write_base;
-  logic [7:0]  execute_base;
+  logic [6:0]  write_base;
+  logic [6:0]  execute_base;
   logic [7:0]  pointer;
-  logic [6:0]  low_entry;
-  logic [6:0]  high_entry;
+  logic [5:0]  low_entry;
+  logic [5:0]  high_entry;
   logic        low_write;
   logic        high_write;
   logic [7:0]  lane_byte [4];
   logic [31:0] window;
 
-  assign high_entry = write_base[6:0] + {beat_index[5:0], 1'b0};
-  assign low_entry  = high_entry - 7'd1;
+  assign high_entry = write_base[5:0] + {beat_index[4:0], 1'b0};
+  assign low_entry  = high_entry - 6'd1;
   assign low_write  = cfg_valid && (beat_index != 6'd0) && (beat_index <= 6'd32);
   assign high_write = cfg_valid && (beat_index < 6'd32);
 
   for (genvar lane = 0; lane < 4; lane++) begin : buffer_lanes
-    logic [7:0] bytes [128];
-    logic [6:0] read_entry;
+    logic [7:0] bytes [64];
+    logic [5:0] read_entry;
 
     always_ff @(posedge q_clk) begin
       if (low_write) begin
@@ -201,7 +217,7 @@ module cfg_parser (
       end
     end
 
-    assign read_entry      = execute_base[6:0] + {1'b0, pointer[7:2]} + {6'd0, (2'(lane) < pointer[1:0])};
+    assign read_entry      = execute_base[5:0] + pointer[7:2] + {5'd0, (2'(lane) < pointer[1:0])};
     assign lane_byte[lane] = bytes[read_entry];
   end
 
@@ -280,7 +296,7 @@ module cfg_parser (
   logic        packet_good;
   logic        packet_push;
   logic        execute_start;
-  logic [7:0]  read_limit;
+  logic [6:0]  read_limit;
   logic [7:0]  used_entries;
   logic [7:0]  execute_source;
   logic [7:0]  execute_length;
@@ -314,19 +330,19 @@ module cfg_parser (
 
   // Checked packets wait here in order for the executor: base entry, payload
   // length and source address
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
 
-  logic [7:0] queue_base   [QUEUE_DEPTH];
+  logic [6:0] queue_base   [QUEUE_DEPTH];
   logic [7:0] queue_length [QUEUE_DEPTH];
   logic [7:0] queue_source [QUEUE_DEPTH];
-  logic [2:0] queue_write;
-  logic [2:0] queue_read;
-  logic [3:0] queue_count;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic [2:0] queue_count;
 
   // A bank command left open by rst_q still applies, so a packet after the
   // reset waits for it
   assign packet_push   = packet_end && packet_good;
-  assign execute_start = (queue_count != 4'd0) && !bank_request
+  assign execute_start = (queue_count != 3'd0) && !bank_request
                       && ((state == IDLE) || ((state == FINISH) && !coef_write));
 
   always_ff @(posedge q_clk) begin
@@ -339,17 +355,17 @@ module cfg_parser (
 
   always_ff @(posedge q_clk) begin
     if (rst_q) begin
-      queue_write <= 3'd0;
-      queue_read  <= 3'd0;
-      queue_count <= 4'd0;
+      queue_write <= 2'd0;
+      queue_read  <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
       if (packet_push) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 2'd1;
       end
       if (execute_start) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_read + 2'd1;
       end
-      queue_count <= queue_count + {3'd0, packet_push} - {3'd0, execute_start};
+      queue_count <= queue_count + {2'd0, packet_push} - {2'd0, execute_start};
     end
   end
 
@@ -359,20 +375,24 @@ module cfg_parser (
 
   // The oldest entry still needed is the executing packet's read entry, else
   // the base of the oldest waiting packet, else the packet being received.
-  // Ready is registered in the ingress, so up to three more beats can arrive
-  // after cfg_room falls: each can take two entries and end a packet.
+  // Ready is registered in the ingress, so two beats can still arrive after
+  // cfg_room falls: with the one in the parser, three beats can each end a
+  // packet and reach two entries further. A packet that is alone in the ring
+  // always fits, which cfg_alone tells the ingress; the ingress then holds
+  // the beat after a last beat, which could start a packet behind it.
   always_comb begin
     if (state != IDLE) begin
-      read_limit = execute_base + {2'd0, pointer[7:2]};
-    end else if (queue_count != 4'd0) begin
+      read_limit = execute_base + {1'b0, pointer[7:2]};
+    end else if (queue_count != 3'd0) begin
       read_limit = queue_base[queue_read];
     end else begin
       read_limit = write_base;
     end
   end
 
-  assign used_entries = write_base + {1'b0, beat_index, 1'b0} - read_limit;
-  assign cfg_room     = (used_entries <= 8'd120) && (queue_count <= 4'(QUEUE_DEPTH - 3));
+  assign used_entries = {1'b0, write_base - read_limit} + {1'b0, beat_index, 1'b0};
+  assign cfg_room     = (used_entries <= 8'd59) && (queue_count <= 3'd1);
+  assign cfg_alone    = (state == IDLE) && (queue_count == 3'd0) && !packet_end;
 
   // ----------------------------------------------------------------------------
   // Receive
@@ -386,7 +406,7 @@ module cfg_parser (
       packet_first   <= 1'b1;
       packet_bad     <= 1'b0;
       beat_index     <= 6'd0;
-      write_base     <= 8'd0;
+      write_base     <= 7'd0;
       crc_errors     <= 16'd0;
       framing_errors <= 16'd0;
     end else begin
@@ -409,7 +429,7 @@ module cfg_parser (
       end
 
       if (packet_push) begin
-        write_base <= write_base + {1'b0, beat_index, 1'b0} + 8'd2;
+        write_base <= write_base + ((beat_index == 6'd32) ? 7'd64 : {beat_index, 1'b1});
       end
 
       if (packet_end && frame_error) begin
@@ -561,15 +581,19 @@ module cfg_parser (
         end
 
         STATUS_LOW: begin
-          status_crc <= status_crc_next;
-          state      <= STATUS_HIGH;
+          if (status_crc_step) begin
+            status_crc <= crc_next;
+            state      <= STATUS_HIGH;
+          end
         end
 
         STATUS_HIGH: begin
-          status_words[143:136] <= status_crc_next[15:8];
-          status_words[151:144] <= status_crc_next[7:0];
-          status_pending        <= 1'b1;
-          state                 <= COMMAND;
+          if (status_crc_step) begin
+            status_words[143:136] <= crc_next[15:8];
+            status_words[151:144] <= crc_next[7:0];
+            status_pending        <= 1'b1;
+            state                 <= COMMAND;
+          end
         end
 
         default: begin

@@ -94,6 +94,7 @@ module prc #(
   logic [7:0]   cfg_keep;
   logic         cfg_last;
   logic         cfg_room;
+  logic         cfg_alone;
   logic         fifo_write;
   logic [2:0]   fifo_write_index;
   logic [255:0] fifo_vector;
@@ -123,6 +124,7 @@ module prc #(
     .cfg_keep         (cfg_keep),
     .cfg_last         (cfg_last),
     .cfg_room         (cfg_room),
+    .cfg_alone        (cfg_alone),
     .fifo_write       (fifo_write),
     .fifo_write_index (fifo_write_index),
     .fifo_vector      (fifo_vector),
@@ -167,6 +169,7 @@ module prc #(
     .cfg_keep            (cfg_keep),
     .cfg_last            (cfg_last),
     .cfg_room            (cfg_room),
+    .cfg_alone           (cfg_alone),
     .coef_write          (coef_write),
     .coef_table          (coef_table),
     .coef_address        (coef_address),
