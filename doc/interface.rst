@@ -216,7 +216,7 @@ stops reserving room, vectors stay in the FIFOs, and ``s_axis_tready`` falls.
 No sample is lost.
 
 The packet buffer holds 256 bytes in 64 entries of four bytes, in a ring. A
-packet of B beats takes 2B - 1 entries (64 for 33 beats) from its first beat
+packet of B beats takes 2B entries (64 for 33 beats) from its first beat
 until its execution has read past them, so packets are received while earlier
 ones wait or execute. The buffer cannot take a beat while the entries taken,
 counting two for each beat of the packet being received, exceed 59, or while

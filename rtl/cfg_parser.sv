@@ -182,15 +182,17 @@ module cfg_parser (
   // Packet buffer
   // ----------------------------------------------------------------------------
 
-  // A ring of 64 four-byte entries. Each packet starts at a base entry, and
-  // payload byte p lies in byte lane p mod 4 at entry base + p / 4. Byte 0 of
-  // the payload is byte 4 of the first beat, so the low half of beat k fills
-  // entry base + 2k - 1 and the high half entry base + 2k. Packets are
-  // received behind the ones that wait or execute, and entries are freed as
-  // the executing packet is read. Entry numbers carry a wrap bit.
+  // A ring of 64 four-byte entries. Each packet starts at an even base entry,
+  // and payload byte p lies in byte lane p mod 4 at entry base + p / 4. Byte 0
+  // of the payload is byte 4 of the first beat, so the low half of beat k
+  // fills entry base + 2k - 1 and the high half entry base + 2k, and each
+  // entry takes only one half. Packets are received behind the ones that wait
+  // or execute, and entries are freed as the executing packet is read. Bases
+  // are counted in pairs of entries, with a wrap bit.
 
-  logic [6:0]  write_base;
-  logic [6:0]  execute_base;
+  logic [5:0]  write_pair;
+  logic [5:0]  execute_pair;
+  logic [4:0]  beat_pair;
   logic [7:0]  pointer;
   logic [5:0]  low_entry;
   logic [5:0]  high_entry;
@@ -199,8 +201,9 @@ module cfg_parser (
   logic [7:0]  lane_byte [4];
   logic [31:0] window;
 
-  assign high_entry = write_base[5:0] + {beat_index[4:0], 1'b0};
-  assign low_entry  = high_entry - 6'd1;
+  assign beat_pair  = write_pair[4:0] + beat_index[4:0];
+  assign high_entry = {beat_pair, 1'b0};
+  assign low_entry  = {beat_pair - 5'd1, 1'b1};
   assign low_write  = cfg_valid && (beat_index != 6'd0) && (beat_index <= 6'd32);
   assign high_write = cfg_valid && (beat_index < 6'd32);
 
@@ -217,7 +220,7 @@ module cfg_parser (
       end
     end
 
-    assign read_entry      = execute_base[5:0] + pointer[7:2] + {5'd0, (2'(lane) < pointer[1:0])};
+    assign read_entry      = {execute_pair[4:0], 1'b0} + pointer[7:2] + {5'd0, (2'(lane) < pointer[1:0])};
     assign lane_byte[lane] = bytes[read_entry];
   end
 
@@ -332,7 +335,7 @@ module cfg_parser (
   // length and source address
   localparam int QUEUE_DEPTH = 4;
 
-  logic [6:0] queue_base   [QUEUE_DEPTH];
+  logic [5:0] queue_pair   [QUEUE_DEPTH];
   logic [7:0] queue_length [QUEUE_DEPTH];
   logic [7:0] queue_source [QUEUE_DEPTH];
   logic [1:0] queue_write;
@@ -347,7 +350,7 @@ module cfg_parser (
 
   always_ff @(posedge q_clk) begin
     if (packet_push) begin
-      queue_base[queue_write]   <= write_base;
+      queue_pair[queue_write]   <= write_pair;
       queue_length[queue_write] <= header_length;
       queue_source[queue_write] <= header_source;
     end
@@ -382,15 +385,15 @@ module cfg_parser (
   // the beat after a last beat, which could start a packet behind it.
   always_comb begin
     if (state != IDLE) begin
-      read_limit = execute_base + {1'b0, pointer[7:2]};
+      read_limit = {execute_pair, 1'b0} + {1'b0, pointer[7:2]};
     end else if (queue_count != 3'd0) begin
-      read_limit = queue_base[queue_read];
+      read_limit = {queue_pair[queue_read], 1'b0};
     end else begin
-      read_limit = write_base;
+      read_limit = {write_pair, 1'b0};
     end
   end
 
-  assign used_entries = {1'b0, write_base - read_limit} + {1'b0, beat_index, 1'b0};
+  assign used_entries = {1'b0, {write_pair, 1'b0} - read_limit} + {1'b0, beat_index, 1'b0};
   assign cfg_room     = (used_entries <= 8'd59) && (queue_count <= 3'd1);
   assign cfg_alone    = (state == IDLE) && (queue_count == 3'd0) && !packet_end;
 
@@ -406,7 +409,7 @@ module cfg_parser (
       packet_first   <= 1'b1;
       packet_bad     <= 1'b0;
       beat_index     <= 6'd0;
-      write_base     <= 7'd0;
+      write_pair     <= 6'd0;
       crc_errors     <= 16'd0;
       framing_errors <= 16'd0;
     end else begin
@@ -429,7 +432,7 @@ module cfg_parser (
       end
 
       if (packet_push) begin
-        write_base <= write_base + ((beat_index == 6'd32) ? 7'd64 : {beat_index, 1'b1});
+        write_pair <= write_pair + ((beat_index == 6'd32) ? 6'd32 : beat_index + 6'd1);
       end
 
       if (packet_end && frame_error) begin
@@ -604,7 +607,7 @@ module cfg_parser (
       endcase
 
       if (execute_start) begin
-        execute_base   <= queue_base[queue_read];
+        execute_pair   <= queue_pair[queue_read];
         execute_length <= queue_length[queue_read];
         execute_source <= queue_source[queue_read];
         pointer        <= 8'd0;
