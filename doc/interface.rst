@@ -221,7 +221,7 @@ until its execution has read past them, so packets are received while earlier
 ones wait or execute. The buffer cannot take a beat while the entries taken,
 counting two for each beat of the packet being received, exceed 59, or while
 two or more packets wait to execute. A packet alone in the buffer always
-fits, so then only the beat after its last beat waits for that room.
+fits. The cycle after the last beat of a packet takes no beat.
 ``s_axis_tready`` is low for sample beats too while the buffer cannot take a
 beat. Execution frees the entries of a weights or coefficients command at one
 a ``clk_q`` cycle. Each command takes one cycle more, a status command three,

@@ -43,7 +43,6 @@ module axis_egress #(
   logic [NUM_UNITS-1:0] toggle_sample;
   logic [8*32-1:0]      results_sample;
   logic                 request_sample;
-  logic [159:0]         words_sample;
 
   // Results and toggles are sampled on the same edge, so a sampled toggle
   // change always comes with the complete result set of that vector
@@ -53,7 +52,6 @@ module axis_egress #(
     toggle_sample  <= result_toggle;
     results_sample <= results;
     request_sample <= status_toggle;
-    words_sample   <= status_words;
   end
 
   // ----------------------------------------------------------------------------
@@ -173,7 +171,9 @@ module axis_egress #(
   logic [SLOT_BITS-1:0] read_slot;
   logic [8*32-1:0]      write_data;
 
-  assign write_data = {results_sample[255:160], status_write ? words_sample : results_sample[159:0]};
+  // The parser holds status_words from before it raises status_toggle until
+  // the packet has left, so they are written without a sample of their own
+  assign write_data = {results_sample[255:160], status_write ? status_words : results_sample[159:0]};
 
   always_ff @(posedge half_clk) begin
     if (slot_write) begin

@@ -202,9 +202,8 @@ module axis_ingress (
 
   // Ready is decided a cycle ahead, and up to three taken beats are not yet
   // in the fill count, so at most one more vector can complete behind it.
-  // cfg_room leaves the same margin in the parser's packet buffer. A packet
-  // alone there always fits, but the beat after its last one may start the
-  // next packet, so that beat waits for cfg_room.
+  // The beat after the last beat of a packet is held for a cycle, so that
+  // the parser meets at most two packet ends before it can drop cfg_room.
   logic packet_ending;
 
   assign packet_ending = beat_taken && s_axis_tuser[7] && s_axis_tlast;
@@ -213,7 +212,7 @@ module axis_ingress (
     if (rst_q) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && (cfg_room || (cfg_alone && !packet_ending));
+      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && !packet_ending && (cfg_room || cfg_alone);
     end
   end
 

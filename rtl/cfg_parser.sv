@@ -154,10 +154,21 @@ module cfg_parser (
     end
   end
 
+  // Status packet: flags, counters, addresses and check, with the flag bytes
+  // and the length as constants
+  logic [6:0]  status_flags;
+  logic [95:0] status_counters;
+  logic [7:0]  status_address;
+  logic [7:0]  status_destination;
+  logic [15:0] status_check;
+
+  assign status_words = {STOP_FLAG, status_check[7:0], status_check[15:8],
+                         status_flags[6:3], 1'b0, status_flags[2:0], status_counters,
+                         STATUS_LENGTH, status_address, status_destination, START_FLAG};
+
   // The status packet borrows the CRC chain, eight bytes a cycle, in cycles
   // without a configuration beat
   logic        status_crc_step;
-  logic [15:0] status_crc;
   logic [15:0] crc_seed;
   logic [63:0] crc_bytes;
   logic [7:0]  crc_bytes_select;
@@ -166,7 +177,7 @@ module cfg_parser (
 
   always_comb begin
     if (status_crc_step) begin
-      crc_seed         = (state == STATUS_LOW) ? CRC_INITIAL : status_crc;
+      crc_seed         = (state == STATUS_LOW) ? CRC_INITIAL : status_check;
       crc_bytes        = (state == STATUS_LOW) ? status_words[71:8] : status_words[135:72];
       crc_bytes_select = 8'hFF;
     end else begin
@@ -331,26 +342,32 @@ module cfg_parser (
   // Packet queue
   // ----------------------------------------------------------------------------
 
-  // Checked packets wait here in order for the executor: base entry, payload
-  // length and source address
-  localparam int QUEUE_DEPTH = 4;
-
-  logic [5:0] queue_pair   [QUEUE_DEPTH];
-  logic [7:0] queue_length [QUEUE_DEPTH];
-  logic [7:0] queue_source [QUEUE_DEPTH];
+  // Checked packets wait here in order for the executor, with their payload
+  // length and source address. Each starts where the one before it ended.
+  logic [7:0] queue_length [3];
+  logic [7:0] queue_source [3];
   logic [1:0] queue_write;
   logic [1:0] queue_read;
-  logic [2:0] queue_count;
+  logic [1:0] queue_count;
+  logic [5:0] next_pair;
+  logic [5:0] head_pairs;
 
   // A bank command left open by rst_q still applies, so a packet after the
   // reset waits for it
   assign packet_push   = packet_end && packet_good;
-  assign execute_start = (queue_count != 3'd0) && !bank_request
+  assign execute_start = (queue_count != 2'd0) && !bank_request
                       && ((state == IDLE) || ((state == FINISH) && !coef_write));
+
+  // A packet of N payload bytes has N + 7 bytes in (N + 14) / 8 beats, and
+  // takes a pair of entries a beat, 32 pairs for 33 beats
+  always_comb begin
+    logic [8:0] beats;
+    beats      = ({1'b0, queue_length[queue_read]} + 9'd14) >> 3;
+    head_pairs = (beats > 9'd32) ? 6'd32 : beats[5:0];
+  end
 
   always_ff @(posedge q_clk) begin
     if (packet_push) begin
-      queue_pair[queue_write]   <= write_pair;
       queue_length[queue_write] <= header_length;
       queue_source[queue_write] <= header_source;
     end
@@ -360,15 +377,17 @@ module cfg_parser (
     if (rst_q) begin
       queue_write <= 2'd0;
       queue_read  <= 2'd0;
-      queue_count <= 3'd0;
+      queue_count <= 2'd0;
+      next_pair   <= 6'd0;
     end else begin
       if (packet_push) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
       end
       if (execute_start) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+        next_pair  <= next_pair + head_pairs;
       end
-      queue_count <= queue_count + {2'd0, packet_push} - {2'd0, execute_start};
+      queue_count <= queue_count + {1'b0, packet_push} - {1'b0, execute_start};
     end
   end
 
@@ -378,24 +397,23 @@ module cfg_parser (
 
   // The oldest entry still needed is the executing packet's read entry, else
   // the base of the oldest waiting packet, else the packet being received.
-  // Ready is registered in the ingress, so two beats can still arrive after
-  // cfg_room falls: with the one in the parser, three beats can each end a
-  // packet and reach two entries further. A packet that is alone in the ring
-  // always fits, which cfg_alone tells the ingress; the ingress then holds
-  // the beat after a last beat, which could start a packet behind it.
+  // Ready is registered in the ingress, and the ingress holds the beat after
+  // a last beat, so after cfg_room falls the parser still gets up to two
+  // beats, which can reach four entries further and end two packets. A
+  // packet that is alone in the ring always fits (cfg_alone).
   always_comb begin
     if (state != IDLE) begin
       read_limit = {execute_pair, 1'b0} + {1'b0, pointer[7:2]};
-    end else if (queue_count != 3'd0) begin
-      read_limit = {queue_pair[queue_read], 1'b0};
+    end else if (queue_count != 2'd0) begin
+      read_limit = {next_pair, 1'b0};
     end else begin
       read_limit = {write_pair, 1'b0};
     end
   end
 
   assign used_entries = {1'b0, {write_pair, 1'b0} - read_limit} + {1'b0, beat_index, 1'b0};
-  assign cfg_room     = (used_entries <= 8'd59) && (queue_count <= 3'd1);
-  assign cfg_alone    = (state == IDLE) && (queue_count == 3'd0) && !packet_end;
+  assign cfg_room     = (used_entries <= 8'd59) && (queue_count <= 2'd1);
+  assign cfg_alone    = (state == IDLE) && (queue_count == 2'd0) && !packet_end;
 
   // ----------------------------------------------------------------------------
   // Receive
@@ -510,10 +528,11 @@ module cfg_parser (
               end
               default: begin
                 if (!status_merge) begin
-                  status_words <= {STOP_FLAG, 16'd0, engine_segment, 1'b0, shadow_written_now, engine_armed, active_bank_q,
-                                   resync_frames, skipped_frames, vector_errors, command_errors,
-                                   framing_errors, crc_errors, STATUS_LENGTH, slice_address,
-                                   execute_source, START_FLAG};
+                  status_flags       <= {engine_segment, shadow_written_now, engine_armed, active_bank_q};
+                  status_counters    <= {resync_frames, skipped_frames, vector_errors, command_errors,
+                                         framing_errors, crc_errors};
+                  status_address     <= slice_address;
+                  status_destination <= execute_source;
                   state        <= STATUS_LOW;
                 end
               end
@@ -585,17 +604,16 @@ module cfg_parser (
 
         STATUS_LOW: begin
           if (status_crc_step) begin
-            status_crc <= crc_next;
-            state      <= STATUS_HIGH;
+            status_check <= crc_next;
+            state        <= STATUS_HIGH;
           end
         end
 
         STATUS_HIGH: begin
           if (status_crc_step) begin
-            status_words[143:136] <= crc_next[15:8];
-            status_words[151:144] <= crc_next[7:0];
-            status_pending        <= 1'b1;
-            state                 <= COMMAND;
+            status_check   <= crc_next;
+            status_pending <= 1'b1;
+            state          <= COMMAND;
           end
         end
 
@@ -607,7 +625,7 @@ module cfg_parser (
       endcase
 
       if (execute_start) begin
-        execute_pair   <= queue_pair[queue_read];
+        execute_pair   <= next_pair;
         execute_length <= queue_length[queue_read];
         execute_source <= queue_source[queue_read];
         pointer        <= 8'd0;
