@@ -530,10 +530,12 @@ cleared by ``rst_q_n``.
    ====== ======================================================
 
 The counters are sampled when the request executes. A status packet is sent
-between two vectors, never inside one. While it waits for room in the egress
-FIFO, no vector is taken, so at most six vectors begin on the egress between
-the execution of the request and the first beat of its packet, whatever the
-rate of ``m_axis_tready``. A request merges with a status packet
+between two vectors, never inside one. The packet is assembled in two
+``clk_q`` cycles after the request executes, which wait while configuration
+beats arrive, at most until the packet buffer is full. While it then waits for
+room in the egress FIFO, no vector is taken, so at most six vectors begin on
+the egress between its assembly and its first beat, whatever the rate of
+``m_axis_tready``. A request merges with a status packet
 until the packet's last beat has been offered on the egress, which the slice
 sees up to two ``clk_q`` cycles later. A merged request gets that packet's
 sample: its counters and bits are those of the first request, even where a
