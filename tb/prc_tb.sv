@@ -121,6 +121,10 @@ module prc_bench #(
   localparam int READY_BOUND      = 256;
   localparam int VALID_FALL_BOUND = 6;
 
+  // Vectors that may begin on the egress between a status request and its
+  // packet, whatever the egress rate
+  localparam int STATUS_WAIT_VECTORS = 6;
+
   // A command has taken effect within SETTLE_BOUND of its packet's last beat,
   // which covers one engine evaluation or precoding boundary ahead of it. A
   // swap whose packet ended within SWAP_DROP_BOUND before rst_core_n is
@@ -272,6 +276,7 @@ module prc_bench #(
   bit    sample_hold;
   bit    config_hold;
   bit    config_turn;
+  bit    config_first;
   int    samples_since_config;
   bit    random_sample_last;
   int    vectors_to_send;
@@ -283,7 +288,10 @@ module prc_bench #(
   int    ready_low_offered;
 
   // Egress sink
-  int    ready_percent;
+  int        ready_percent;
+  bit        ready_masked;
+  bit [15:0] ready_mask;
+  int        half_count;
 
   // Model of the ingress side
   vector_assembler assembler;
@@ -326,6 +334,7 @@ module prc_bench #(
   status_request requests [$];
   int            status_packets;
   byte unsigned  status_flags;
+  int            status_skipped;
   int            saturated [8][4];
 
   // Resets
@@ -547,9 +556,11 @@ module prc_bench #(
       ingress_drive();
     end
     if (half_edge(edge_index) == 1) begin
-      m_axis_tready = ready_percent >= 100 ? 1'b1
+      m_axis_tready = ready_masked ? ready_mask[half_count % 16]
+                    : ready_percent >= 100 ? 1'b1
                     : ready_percent <= 0 ? 1'b0
                     : ($urandom_range(99, 0) < ready_percent);
+      half_count++;
     end
   endfunction
 
@@ -675,9 +686,10 @@ module prc_bench #(
     end
     // A paced source sends samples first but lets one configuration beat
     // through after every four, or a backlog that the lane FIFOs cannot take
-    // would hold configuration off for good. Otherwise the two alternate.
+    // would hold configuration off for good. With config_first a packet goes
+    // out back to back. Otherwise the two alternate.
     if (sample_ready && config_ready) begin
-      take_sample = source_paced ? samples_since_config < 4 : !config_turn;
+      take_sample = config_first ? 1'b0 : source_paced ? samples_since_config < 4 : !config_turn;
       config_turn = !config_turn;
     end else begin
       take_sample = sample_ready;
@@ -1273,7 +1285,8 @@ module prc_bench #(
     // Destination and flags of the request that made the packet. Merged
     // requests get its sample, so only a request that may have been dropped
     // or answered earlier can stand before it.
-    status_flags = status_bytes[16];
+    status_flags   = status_bytes[16];
+    status_skipped = status_bytes[12] | (status_bytes[13] << 8);
     if (status_bytes[16][3]) begin
       fail($sformatf("status flags %h have bit 3 set", status_bytes[16]));
     end
@@ -2123,6 +2136,7 @@ module prc_bench #(
     send(weight_payload(382, random_words(2, 4000)));
     wait_config_sent();
     frames(40);
+    long_packet_cases();
 
     // Make bank 0 active and walk the sets written above
     send(bank_payload(1'b1, 2));
@@ -2135,6 +2149,66 @@ module prc_bench #(
     frames(16);
     request_status();
     finish_run(300 * length_scale / 4);
+  endtask
+
+  // Skipped-frame counter from a status packet of its own
+  task automatic skipped_now(output int value);
+    int start;
+    wait_config_sent();
+    start = status_packets;
+    request_status();
+    wait_status(start + 1);
+    value = status_skipped;
+  endtask
+
+  // Configuration beats must fit the ingress beats that samples leave free,
+  // so no frame may be skipped while the lane FIFOs sit at their ready limit
+  task automatic long_packet_case(string name, bytes_t first, bytes_t second, bit burst);
+    int earlier;
+    int later;
+    frames(10);
+    skipped_now(earlier);
+    config_first = burst;
+    send(first);
+    if (second.size() > 0) begin
+      send(second);
+    end
+    wait_config_sent();
+    config_first = 1'b0;
+    frames(12);
+    skipped_now(later);
+    if (later != earlier) begin
+      fail($sformatf("%s: skipped frames went from %0d to %0d", name, earlier, later));
+    end
+  endtask
+
+  // Packets of 33 beats with a source that offers samples whenever it can.
+  // Set 7 of bank 0 and beam 6 of the delay table are never read here.
+  task automatic long_packet_cases();
+    bytes_t    empty;
+    bytes_t    weights [2];
+    bytes_t    coefficients;
+    bit [63:0] words [$];
+    for (int index = 0; index < 31; index++) begin
+      words.push_back({$urandom, $urandom});
+    end
+    weights[0]   = weight_payload(448, random_words(62, 4000));
+    weights[1]   = weight_payload(448, random_words(62, 4000));
+    coefficients = coefficient_payload(1, 8'hC0, words);
+    if (weights[0].size() != 252 || coefficients.size() != 252) begin
+      fail("maximum packets are not 252 payload bytes");
+    end
+
+    source_paced    = 1'b0;
+    vectors_to_send = vectors_to_send + 200;
+    frames(8);
+    long_packet_case("weights of 62 words between samples", weights[0], empty, 1'b0);
+    long_packet_case("coefficients of 31 words between samples", coefficients, empty, 1'b0);
+    long_packet_case("weights of 62 words back to back", weights[1], empty, 1'b1);
+    long_packet_case("coefficients of 31 words back to back", coefficients, empty, 1'b1);
+    long_packet_case("weights and coefficients in a row", weights[0], coefficients, 1'b0);
+    long_packet_case("two weights packets in a row", weights[1], weights[0], 1'b0);
+    full_rate();
   endtask
 
   // Swap with status, a one-word write into set 0 of the new shadow bank and
@@ -2576,7 +2650,79 @@ module prc_bench #(
       frames(15);
       request_status(8'h10 + index);
     end
+    slow_egress_cases();
     finish_run(150);
+  endtask
+
+  // A status request with m_axis_tready high in high_cycles of every 16
+  // clk_half cycles and the source offering vectors whenever it can. The
+  // wait gives up once four times the bound has begun.
+  task automatic slow_egress_status(int high_cycles);
+    int start;
+    int previous;
+    int request_edge;
+    int offer_edge;
+    int mark;
+    int begun;
+    int waited;
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      ready_mask[cycle] = (cycle + 1) * high_cycles / 16 > cycle * high_cycles / 16;
+    end
+    ready_masked    = 1'b1;
+    vectors_to_send = 120;
+    frames(24);
+
+    start    = status_packets;
+    previous = config_last_edge;
+    request_status();
+    waited = 0;
+    while (config_last_edge == previous && !stuck(waited, 100 * FRAME, "the status request to be taken")) begin
+      @(cycle_done);
+    end
+    request_edge = config_last_edge;
+    mark         = output_edges.size();
+    waited       = 0;
+    while (status_offer_edge < 0 && status_packets == start && waited < 300 * FRAME
+           && output_edges.size() - mark <= 4 * STATUS_WAIT_VECTORS) begin
+      @(cycle_done);
+      waited++;
+    end
+    offer_edge = status_offer_edge >= 0 ? status_offer_edge : core_edge + 1;
+    begun      = 0;
+    foreach (output_edges[index]) begin
+      if (output_edges[index] > request_edge && output_edges[index] < offer_edge) begin
+        begun++;
+      end
+    end
+
+    if (status_offer_edge < 0) begin
+      fail($sformatf("no status packet for the request of core edge %0d while %0d vectors left, m_axis_tready high in %0d of 16 clk_half cycles",
+                     request_edge, begun, high_cycles));
+    end else begin
+      $display("BENCH INFO [%s] m_axis_tready high in %0d of 16: %0d vectors between the request and its status packet",
+               test_name, high_cycles, begun);
+      if (begun > STATUS_WAIT_VECTORS) begin
+        fail($sformatf("%0d vectors between the status request of core edge %0d and its packet, at most %0d allowed, m_axis_tready high in %0d of 16 clk_half cycles",
+                       begun, request_edge, STATUS_WAIT_VECTORS, high_cycles));
+      end
+    end
+
+    // A starved packet leaves once the egress is free
+    ready_masked    = 1'b0;
+    vectors_to_send = 0;
+    wait_status(start + 1);
+  endtask
+
+  task automatic slow_egress_cases();
+    int high_counts [4];
+    high_counts   = '{8, 6, 4, 2};
+    ready_percent = 100;
+    wait_config_sent();
+    frames(20);
+    source_paced = 1'b0;
+    foreach (high_counts[index]) begin
+      slow_egress_status(high_counts[index]);
+    end
   endtask
 
   // Shadow bank written against swaps, set changes, rejected commands and
@@ -2652,6 +2798,19 @@ module prc_bench #(
     end
   endtask
 
+  // A status command behind another command in the same packet, checked
+  // against the whole of byte 12
+  task automatic status_after(bytes_t commands, byte unsigned expected, string what);
+    int start;
+    wait_config_sent();
+    start = status_packets;
+    send(append(commands, status_payload()));
+    wait_status(start + 1);
+    if (status_packets > start && status_flags != expected) begin
+      fail($sformatf("status behind %s: byte 12 %h, expected %h", what, status_flags, expected));
+    end
+  endtask
+
   // Polynomial blocks count taken vectors, with the source at half rate
   task automatic test_segments();
     bytes_t    packet;
@@ -2659,7 +2818,16 @@ module prc_bench #(
     bit [63:0] doppler_words [$];
     bit [63:0] delay_words [$];
     start_run();
+
+    // Status behind segment, swap and weights commands. Segment 12 is
+    // replaced by segment 3 before any block starts.
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    frames(4);
+    status_after(segment_payload(12), 8'hC2, "segment 12 after rst_q_n");
     initial_weights();
+    status_after(bank_payload(1'b1, 0), 8'hC2, "a swap to bank 0");
+    status_after(bank_payload(1'b1, 0), 8'hC3, "a swap to bank 1");
+    status_after(weight_payload(960, random_words(1, 4000)), 8'hC7, "a weights command");
     send_coefficients(3);
     send_coefficients(9, 1);
 
@@ -2681,6 +2849,11 @@ module prc_bench #(
     full_rate();
     count = 800;
     vectors_to_send = count;
+
+    // Swaps that wait for a precoding boundary, well before block 256
+    frames(12);
+    status_after(bank_payload(1'b1, 0), 8'h32, "a swap to bank 0 with vectors flowing");
+    status_after(bank_payload(1'b1, 0), 8'h33, "a swap to bank 1 with vectors flowing");
     wait_vectors_out(260);
 
     // Half rate over the second block, which still spans 256 vectors
@@ -2872,6 +3045,7 @@ module prc_bench #(
     sample_hold          = 1'b0;
     config_hold          = 1'b0;
     config_turn          = 1'b0;
+    config_first         = 1'b0;
     samples_since_config = 0;
     random_sample_last   = 1'b0;
     vectors_to_send      = 0;
@@ -2879,6 +3053,9 @@ module prc_bench #(
     ingress_taken_count  = 0;
     ready_low_offered    = 0;
     ready_percent        = 100;
+    ready_masked         = 1'b0;
+    ready_mask           = '0;
+    half_count           = 0;
     stream_bank          = 1'b0;
     stream_armed         = 1'b0;
     stream_segment       = 0;
@@ -2893,6 +3070,7 @@ module prc_bench #(
     swap_open_before     = 1'b0;
     config_last_edge     = -1;
     status_flags         = 8'h00;
+    status_skipped       = 0;
     out_first_edge       = 0;
     status_offer_edge    = -1;
     vector_offer_edge    = -1;
