@@ -1216,6 +1216,7 @@ module prc_bench #(
     int            low [6];
     int            high [6];
     bit            found;
+    bit            answered_before;
     string         names [6];
     names = '{"CRC errors", "framing errors", "command errors", "vector errors", "skipped frames",
               "resync frames"};
@@ -1240,18 +1241,31 @@ module prc_bench #(
       fail("status packet CRC does not match");
     end
 
-    // Requests answered by this packet
+    // Requests answered by this packet. Requests close to the offer may be
+    // merged into it or wait for the next packet, so they stay queued as
+    // optional. While every request ahead of them may have been answered by
+    // an earlier packet, the first of them may be the one that made this
+    // packet.
     if (requests.size() == 0) begin
       fail("status packet without a request");
       return;
     end
     group.push_back(requests.pop_front());
-    while (requests.size() > 0 && requests[0].edge_index < offer) begin
-      if (requests[0].edge_index + MERGE_BOUND < offer || requests[0].optional) begin
-        group.push_back(requests.pop_front());
-      end else begin
-        requests[0].optional = 1'b1;
-        break;
+    while (requests.size() > 0 && requests[0].edge_index < offer
+           && (requests[0].edge_index + MERGE_BOUND < offer || requests[0].optional)) begin
+      group.push_back(requests.pop_front());
+    end
+    answered_before = 1'b1;
+    foreach (group[index]) begin
+      answered_before = answered_before && group[index].optional;
+    end
+    foreach (requests[index]) begin
+      if (requests[index].edge_index < offer) begin
+        if (answered_before) begin
+          group.push_back(requests[index]);
+          answered_before = 1'b0;
+        end
+        requests[index].optional = 1'b1;
       end
     end
 
@@ -2753,13 +2767,19 @@ module prc_bench #(
     packet[packet.size() - 1] = 8'h00;
     queue_packet(packet);
     send(weight_payload(961, random_words(1, 4000)), 8'h33);
+    wait_status(start + 1);
     request_status();
 
-    // A word behind the status command shows only in the next packet
+    // A word behind the status command shows only in the next packet. Each
+    // request waits for the packet ahead of it, which would otherwise take it
+    // in as a merged request.
+    wait_status(start + 2);
     send(append(status_payload(), weight_payload(5, random_words(1, 4000))));
+    wait_status(start + 3);
     request_status();
 
     // A set change keeps it, and swaps in dropped packets change nothing
+    wait_status(start + 4);
     send(append(bank_payload(1'b0, 0), status_payload()));
     packet = make_packet(ADDRESS, HOST, bank_payload(1'b1, 0));
     packet[7] = packet[7] ^ 8'h01;
@@ -2768,6 +2788,7 @@ module prc_bench #(
     packet[3] = 8'd3;
     queue_packet(packet);
     send(bank_payload(1'b1, 0), 8'h33);
+    wait_status(start + 5);
     request_status();
     wait_config_sent();
     wait_status(start + 6);
