@@ -9,10 +9,13 @@ module frontend_tb;
   localparam logic [7:0] SLICE  = 8'h23;
   localparam logic [7:0] SOURCE = 8'h41;
 
-  localparam int RING_ENTRIES = 128;
-  localparam int ROOM_LIMIT   = 120;
-  localparam int WAIT_LIMIT   = 5;
+  localparam int RING_ENTRIES = 64;
+  localparam int ROOM_LIMIT   = 59;
+  localparam int WAIT_LIMIT   = 1;
+  localparam int QUEUE_DEPTH  = 3;
   localparam int STORED_BEATS = 33;
+  localparam int CYCLE_LIMIT  = 100000;
+  localparam int ERROR_LIMIT  = 100;
 
   typedef struct {
     logic [63:0] data;
@@ -68,6 +71,7 @@ module frontend_tb;
   logic [7:0]   cfg_keep;
   logic         cfg_last;
   logic         cfg_room;
+  logic         cfg_alone;
   logic         fifo_write;
   logic [2:0]   fifo_write_index;
   logic [255:0] fifo_vector;
@@ -121,6 +125,7 @@ module frontend_tb;
     .cfg_keep         (cfg_keep),
     .cfg_last         (cfg_last),
     .cfg_room         (cfg_room),
+    .cfg_alone        (cfg_alone),
     .fifo_write       (fifo_write),
     .fifo_write_index (fifo_write_index),
     .fifo_vector      (fifo_vector),
@@ -143,6 +148,7 @@ module frontend_tb;
     .cfg_keep            (cfg_keep),
     .cfg_last            (cfg_last),
     .cfg_room            (cfg_room),
+    .cfg_alone           (cfg_alone),
     .coef_write          (coef_write),
     .coef_table          (coef_table),
     .coef_address        (coef_address),
@@ -204,13 +210,28 @@ module frontend_tb;
 
   always #2 q_clk = ~q_clk;
 
-  int cycle = 0;
-  int errors = 0;
+  int    cycle = 0;
+  int    errors = 0;
+  string test_name = "reset";
 
   task automatic fail(input string text);
     $display("FAIL cycle %0d: %s", cycle, text);
     errors++;
+    if (errors == ERROR_LIMIT) begin
+      $display("frontend: FAIL (stopped after %0d errors, in %s)", errors, test_name);
+      $finish;
+    end
   endtask
+
+  // Watchdog
+  always @(posedge q_clk) begin
+    if (cycle == CYCLE_LIMIT) begin
+      $display("FAIL cycle %0d: watchdog, %s did not finish (%0d beats to send, %0d entries taken, %0d packets waiting, parser %s)",
+               cycle, test_name, cfg_queue.size(), used_now, ring_waiting, u_parser.state.name());
+      $display("frontend: FAIL (watchdog)");
+      $finish;
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Bit-serial CRC-16/CCITT-FALSE
@@ -714,6 +735,7 @@ module frontend_tb;
   bit           done_previous = 1'b0;
   bit           status_previous = 1'b0;
   logic [159:0] status_held;
+  logic [159:0] status_before_rise;
 
   // Packet buffer model of section 5.3: entries held by each packet in the
   // ring, oldest first, the head executing or waiting
@@ -723,15 +745,22 @@ module frontend_tb;
   int           receive_stored = 0;
   bit           cut_packets [int];
   int           ring_entries [$];
+  int           newest_unused = 0;
   int           ring_waiting = 0;
   bit           ring_executing = 1'b0;
   bit           room_model = 1'b1;
   bit           room_model_previous = 1'b1;
+  bit           alone_model = 1'b0;
+  int           used_now = 0;
   int           ring_total = 0;
   int           most_entries = 0;
   int           most_waiting = 0;
   int           room_low_cycles = 0;
   int           room_falls = 0;
+  int           alone_cycles = 0;
+  int           ending_holds = 0;
+  int           room_holds = 0;
+  int           segment_room_low = 0;
   int           packets_good = 0;
   int           packets_started = 0;
   int           packets_dropped = 0;
@@ -748,6 +777,20 @@ module frontend_tb;
   int           framing_history [int];
   bit           sample_seen = 1'b0;
   int           sample_cycle = 0;
+  bit           status_low_previous = 1'b0;
+  int           status_beats_low = 0;
+  int           status_beats_high = 0;
+
+  // A packet of B beats takes 2B entries from an even base, and one of 33
+  // beats all 64. Its beats write 2B - 1 of them, because the header in the
+  // low half of the first beat is not stored.
+  function automatic int packet_entries(input int beats);
+    return (beats >= STORED_BEATS) ? RING_ENTRIES : 2 * beats;
+  endfunction
+
+  function automatic int packet_written(input int beats);
+    return (beats >= STORED_BEATS) ? RING_ENTRIES : 2 * beats - 1;
+  endfunction
 
   task automatic model_sample_beat(input beat_t entry, input bit clear);
     bit clean;
@@ -827,9 +870,10 @@ module frontend_tb;
       FRAMING: model_framing_errors++;
       CRC:     model_crc_errors++;
       GOOD: begin
-        ring_entries.push_back(2 * receive_beats.size());
+        ring_entries.push_back(packet_entries(receive_beats.size()));
+        newest_unused = packet_entries(receive_beats.size()) - packet_written(receive_beats.size());
         ring_waiting++;
-        ring_total += 2 * receive_beats.size();
+        ring_total += packet_entries(receive_beats.size());
         packets_good++;
         execute_model(payload, source, whole && packet_merge[beat.packet]);
       end
@@ -844,13 +888,23 @@ module frontend_tb;
   always @(posedge q_clk) begin
     bit           clear;
     bit           resets;
+    bit           ending;
+    bit           status_low;
     int           fill;
     int           used;
+    int           held;
+    int           read;
     cycle++;
     clear  = rst_q || rst_half_q;
     resets = rst_q || rst_half_q || rst_core_q;
     crc_history[cycle]     = model_crc_errors;
     framing_history[cycle] = model_framing_errors;
+    if (u_parser.crc_errors !== 16'(model_crc_errors) || u_parser.framing_errors !== 16'(model_framing_errors)) begin
+      fail($sformatf("parser CRC and framing errors %0d %0d, expected %0d %0d", u_parser.crc_errors, u_parser.framing_errors,
+                     model_crc_errors, model_framing_errors));
+      model_crc_errors     = u_parser.crc_errors;
+      model_framing_errors = u_parser.framing_errors;
+    end
 
     // Counters seen now hold every event up to the last cycle
     if (vector_errors !== 16'(model_vector_errors) || skipped_frames !== 16'(model_skipped) || resync_frames !== 16'(model_resync)) begin
@@ -943,21 +997,44 @@ module frontend_tb;
 
     // Packet buffer room. The parser's read pointer marks the entries that
     // execution has read past, and a packet leaves the ring when its
-    // execution ends.
+    // execution ends. The room rule counts two entries for every beat of
+    // the packet being received, one more than its beats have written.
+    // The entries held run up to the last one written, so the unused entry
+    // that ends the newest packet counts only once another packet follows.
     if (ring_executing && u_parser.state == 0) begin
       void'(ring_entries.pop_front());
       ring_executing = 1'b0;
     end
-    used = 2 * receive_stored - (ring_executing ? int'(u_parser.pointer) / 4 : 0);
+    read = ring_executing ? int'(u_parser.pointer) / 4 : 0;
+    used = 2 * receive_stored - read;
+    held = -read;
     foreach (ring_entries[index]) begin
       used += ring_entries[index];
+      held += ring_entries[index];
     end
-    room_model = (used <= ROOM_LIMIT) && (ring_waiting <= WAIT_LIMIT);
+    if (receive_stored > 0) begin
+      held += packet_written(receive_stored);
+    end else if (ring_entries.size() > 0) begin
+      held -= newest_unused;
+    end
+    used_now    = used;
+    room_model  = (used <= ROOM_LIMIT) && (ring_waiting <= WAIT_LIMIT);
+    alone_model = !ring_executing && (ring_waiting == 0) && !(relay_valid && relay_beat.last);
     if (cfg_room !== room_model) begin
       fail($sformatf("cfg_room %b with %0d entries taken and %0d packets waiting", cfg_room, used, ring_waiting));
     end
-    if (used > RING_ENTRIES) begin
-      fail($sformatf("packet buffer holds %0d entries", used));
+    if (cfg_alone !== alone_model) begin
+      fail($sformatf("cfg_alone %b, expected %b with %0d packets executing, %0d waiting and last beat %b", cfg_alone,
+                     alone_model, ring_executing, ring_waiting, relay_valid && relay_beat.last));
+    end
+    if (held > RING_ENTRIES) begin
+      fail($sformatf("packet buffer holds %0d entries", held));
+    end
+    if (ring_waiting > QUEUE_DEPTH) begin
+      fail($sformatf("%0d packets wait, over the queue of %0d", ring_waiting, QUEUE_DEPTH));
+    end
+    if (!room_model && u_parser.state.name() == "SEGMENT") begin
+      segment_room_low++;
     end
     if (used > most_entries) begin
       most_entries = used;
@@ -1023,7 +1100,20 @@ module frontend_tb;
       relay_beat.packet = cfg_queue[0].packet;
     end
 
-    ready_expected = !resets && fill <= 6 && room_model;
+    // A packet alone in the ring may finish without room. The beat after
+    // the last beat of any packet is held for a cycle.
+    ending         = s_axis_tvalid && s_axis_tready && s_axis_tuser[7] && s_axis_tlast;
+    ready_expected = !resets && fill <= 6 && !ending && (room_model || alone_model);
+    if (!resets && fill <= 6 && !room_model && alone_model) begin
+      if (ending) begin
+        ending_holds++;
+      end else begin
+        alone_cycles++;
+      end
+    end
+    if (!resets && fill <= 6 && room_model && ending) begin
+      room_holds++;
+    end
 
     // Command effects
     if (weight_write) begin
@@ -1111,22 +1201,37 @@ module frontend_tb;
     done_previous    = bank_done;
 
     // Status packets. A request that does not merge samples the counters
-    // in the cycle before the parser enters STATUS_LOW.
-    if (u_parser.state.name() == "STATUS_LOW") begin
+    // in the cycle before the parser enters STATUS_LOW. Its CRC steps wait
+    // while configuration beats arrive.
+    status_low = u_parser.state.name() == "STATUS_LOW";
+    if (status_low && !status_low_previous) begin
       sample_seen  = 1'b1;
       sample_cycle = cycle - 1;
       if (status_expected.size() > 0) begin
         check_order(status_expected[0].command, "status sample");
       end
     end
+    status_low_previous = status_low;
+    if (status_low && cfg_valid) begin
+      status_beats_low++;
+    end
+    if (u_parser.state.name() == "STATUS_HIGH" && cfg_valid) begin
+      status_beats_high++;
+    end
+    // The egress writes status_words without a sample of its own, so they
+    // must be settled before status_toggle rises and hold until it falls
     if (status_toggle && !status_previous) begin
+      if (status_words !== status_before_rise) begin
+        fail("status words changed as status_toggle rose");
+      end
       check_status();
       status_held = status_words;
     end
     if (status_toggle && status_previous && status_words !== status_held) begin
       fail("status words changed while requested");
     end
-    status_previous = status_toggle;
+    status_previous    = status_toggle;
+    status_before_rise = status_words;
 
     // Resets clear the lanes and the model with them
     if (clear) begin
@@ -1236,10 +1341,10 @@ module frontend_tb;
     wait_cycles(4);
   endtask
 
-  task automatic wait_config_sent();
+  task automatic wait_config_left(input int beats);
     do begin
       @(negedge q_clk);
-    end while (cfg_queue.size() > 0 || offer_cfg && offering);
+    end while (cfg_queue.size() > beats);
     wait_cycles(4);
   endtask
 
@@ -1333,6 +1438,9 @@ module frontend_tb;
     int         baseline;
     int         falls_before;
     int         effects_before;
+    int         alone_before;
+    int         holds_before;
+    int         status_before;
 
     // Check value of the CRC model
     check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
@@ -1346,6 +1454,7 @@ module frontend_tb;
     rst_core_q = 1'b0;
 
     // Samples alone, through the first block start, with errors between
+    test_name = "samples alone";
     room_percent = 80;
     queue_vectors(100);
     queue_sample_beat(8'o32, 8'hFF);
@@ -1368,6 +1477,7 @@ module frontend_tb;
     end
 
     // Configuration interleaved with samples
+    test_name = "configuration with samples";
     queue_vectors(300);
     send_packet(8'hFF, weights_command(10'h3FE, 5), CLEAN);
     send_packet(SLICE, coefs_command(0, 8'hFE, 3), CLEAN);
@@ -1381,6 +1491,7 @@ module frontend_tb;
     wait_config_idle();
 
     // Packets that fail, each followed by a good one
+    test_name = "failing packets";
     send_packet(SLICE, weights_command(10'h000, 4), BAD_CRC);
     send_packet(SLICE, weights_command(10'h010, 4), BAD_START);
     send_packet(SLICE, weights_command(10'h020, 4), BAD_STOP);
@@ -1402,6 +1513,7 @@ module frontend_tb;
     wait_config_idle();
 
     // Command errors, with a good command before and after
+    test_name = "command errors";
     check = '{8'h01, 8'h00, 8'h00, 8'h00};
     send_packet(SLICE, concat(concat(weights_command(10'h0B0, 1), check), weights_command(10'h0C0, 1)), CLEAN);
     check = '{8'h01, 8'hB8, 8'h00, 8'd64};
@@ -1427,6 +1539,7 @@ module frontend_tb;
     wait_config_idle();
 
     // Longest payload: 255 bytes
+    test_name = "longest payload";
     payload = concat(concat(weights_command(10'h300, 62), segment_5), status_command);
     if (payload.size() != 255) begin
       fail("long payload is not 255 bytes");
@@ -1435,6 +1548,7 @@ module frontend_tb;
     wait_config_idle();
 
     // Requests that merge: two in one packet, and one behind a waiting packet
+    test_name = "merged requests";
     send_packet(SLICE, concat(status_command, concat(weights_command(10'h3C0, 2), status_command)), CLEAN);
     wait_config_idle();
     status_hold = 1'b1;
@@ -1448,6 +1562,7 @@ module frontend_tb;
     wait_samples_idle();
 
     // Mixed packets back to back, so that the ring wraps many times
+    test_name    = "mixed packets";
     idle_percent = 0;
     baseline     = ring_total;
     falls_before = room_falls;
@@ -1457,14 +1572,44 @@ module frontend_tb;
     wait_samples_idle();
     send_packet(SLICE, status_command, CLEAN);
     wait_config_idle();
-    if (ring_total - baseline < 4 * RING_ENTRIES) begin
-      fail($sformatf("mixed packets took %0d entries, under four turns of the ring", ring_total - baseline));
+    if (ring_total - baseline < 16 * RING_ENTRIES) begin
+      fail($sformatf("mixed packets took %0d entries, under 16 turns of the ring", ring_total - baseline));
     end
     if (room_falls == falls_before) begin
       fail("mixed packets never filled the packet buffer");
     end
 
+    // A maximum packet (33 beats) alone in an empty ring finishes on
+    // cfg_alone, and the packet behind it waits for room. Weights back to
+    // back, then coefficients with gaps and samples alongside.
+    test_name = "maximum packet alone";
+    for (int round = 0; round < 2; round++) begin
+      alone_before = alone_cycles;
+      holds_before = ending_holds;
+      if (round == 0) begin
+        idle_percent = 0;
+        payload      = weights_command($urandom_range(1023), 62);
+      end else begin
+        idle_percent = 40;
+        payload      = coefs_command(1, $urandom_range(255), 31);
+        queue_vectors(20);
+      end
+      if (ring_entries.size() != 0 || receive_beats.size() != 0) begin
+        fail("ring not empty before the maximum packet");
+      end
+      send_packet(SLICE, payload, CLEAN);
+      send_packet(SLICE, weights_command($urandom_range(1023), 1), CLEAN);
+      wait_config_idle();
+      wait_samples_idle();
+      if (alone_cycles == alone_before || ending_holds == holds_before) begin
+        fail($sformatf("maximum packet took %0d beats on cfg_alone and held %0d after its last (round %0d)",
+                       alone_cycles - alone_before, ending_holds - holds_before, round));
+      end
+    end
+    idle_percent = 0;
+
     // Short packets right behind a packet of 62 weight words (33 beats)
+    test_name    = "short packets behind a maximum packet";
     most_waiting = 0;
     for (int round = 0; round < 3; round++) begin
       send_packet(SLICE, weights_command($urandom_range(1023), 62), CLEAN);
@@ -1479,16 +1624,44 @@ module frontend_tb;
     wait_config_idle();
     send_packet(SLICE, status_command, CLEAN);
     wait_config_idle();
-    if (most_waiting < 4) begin
+    if (most_waiting < WAIT_LIMIT + 1) begin
       fail($sformatf("at most %0d short packets waited behind a maximum packet", most_waiting));
     end
 
+    // A status command executes while configuration beats arrive in every
+    // cycle, and a packet with a bad CRC follows. Then each request meets
+    // beats with random gaps, so that the second step waits too.
+    test_name     = "status under configuration beats";
+    status_before = status_beats_low;
+    send_packet(SLICE, status_command, CLEAN);
+    send_packet(SLICE, weights_command($urandom_range(1023), 40), CLEAN);
+    send_packet(SLICE, weights_command($urandom_range(1023), 2), BAD_CRC);
+    wait_config_idle();
+    if (status_beats_low - status_before < 16) begin
+      fail($sformatf("first status CRC step held by %0d configuration beats", status_beats_low - status_before));
+    end
+    idle_percent  = 40;
+    status_before = status_beats_high;
+    for (int round = 0; round < 12; round++) begin
+      send_packet(SLICE, status_command, CLEAN);
+      send_packet(SLICE, weights_command($urandom_range(1023), 40), CLEAN);
+      wait_config_idle();
+    end
+    if (status_beats_high - status_before < 4) begin
+      fail($sformatf("second status CRC step held by %0d configuration beats", status_beats_high - status_before));
+    end
+    send_packet(SLICE, status_command, CLEAN);
+    wait_config_idle();
+    idle_percent = 0;
+
     // Buffer full behind a bank command that waits, samples alongside:
     // first by packets of one beat, then by entries
+    test_name = "buffer full behind a bank command";
     for (int round = 0; round < 2; round++) begin
       queue_vectors(60);
       falls_before = room_falls;
-      bank_hold = 1'b1;
+      most_entries = 0;
+      bank_hold    = 1'b1;
       send_packet(SLICE, bank_swap_3, CLEAN);
       if (round == 0) begin
         repeat (12) send_packet(SLICE, '{}, CLEAN);
@@ -1499,10 +1672,10 @@ module frontend_tb;
         fail($sformatf("buffer not full behind the bank command (round %0d)", round));
       end
       if (round == 0 && ring_waiting <= WAIT_LIMIT) begin
-        fail("queue of waiting packets not full behind the bank command");
+        fail($sformatf("%0d packets wait behind the bank command", ring_waiting));
       end
-      if (round == 1 && most_entries <= ROOM_LIMIT) begin
-        fail("entries not filled behind the bank command");
+      if (round == 1 && (most_entries <= ROOM_LIMIT || used_now <= ROOM_LIMIT)) begin
+        fail($sformatf("entries not filled behind the bank command: %0d, at most %0d", used_now, most_entries));
       end
       bank_hold = 1'b0;
       wait_config_idle();
@@ -1510,30 +1683,36 @@ module frontend_tb;
     end
 
     // Buffer full behind segment commands that wait for the engine
+    test_name    = "buffer full behind segment commands";
     queue_vectors(60);
     falls_before = room_falls;
+    baseline     = segment_room_low;
     payload = '{8'h03, 8'h01, 8'h03, 8'h02, 8'h03, 8'h03, 8'h03, 8'h04, 8'h03, 8'h05, 8'h03, 8'h06};
     send_packet(SLICE, payload, CLEAN);
     repeat (8) send_packet(SLICE, weights_command($urandom_range(1023), 40), CLEAN);
     wait_config_idle();
     wait_samples_idle();
-    if (room_falls == falls_before) begin
-      fail("buffer not full behind the segment commands");
+    if (room_falls == falls_before || segment_room_low - baseline < 100) begin
+      fail($sformatf("buffer full for %0d cycles behind the segment commands", segment_room_low - baseline));
     end
     send_packet(SLICE, status_command, CLEAN);
     wait_config_idle();
 
-    // rst_q drops the packets that wait behind a bank command
+    // rst_q drops the packets that wait behind a bank command. A packet of
+    // one beat is still taken after cfg_room falls, so the queue is full,
+    // and the packet of one beat behind it waits at the ingress until the
+    // reset has cleared the queue.
+    test_name = "rst_q with packets waiting";
     bank_hold = 1'b1;
     send_packet(SLICE, bank_swap_3, CLEAN);
-    send_packet(SLICE, weights_command(10'h2A0, 20), CLEAN);
-    send_packet(SLICE, coefs_command(1, 8'h40, 4), CLEAN);
-    send_packet(SLICE, segment_5, CLEAN);
-    send_packet(SLICE, status_command, CLEAN);
+    send_packet(SLICE, concat(concat(weights_command(10'h2A0, 20), coefs_command(1, 8'h40, 4)), segment_5), CLEAN);
     send_packet(SLICE, concat(bank_set_9, weights_command(10'h2C0, 2)), CLEAN);
-    wait_config_sent();
-    if (ring_waiting != 5 || !bank_request) begin
-      fail($sformatf("%0d packets wait behind the bank command before rst_q", ring_waiting));
+    send_packet(SLICE, status_command, CLEAN);
+    send_packet(SLICE, '{}, CLEAN);
+    wait_config_left(1);
+    if (ring_waiting != QUEUE_DEPTH || !bank_request || cfg_queue.size() != 1 || s_axis_tready) begin
+      fail($sformatf("%0d packets wait behind the bank command before rst_q, %0d beats left to send, s_axis_tready %b",
+                     ring_waiting, cfg_queue.size(), s_axis_tready));
     end
     effects_before = weights_seen + coefs_seen + segments_seen + status_packets + bank_applied;
     pulse_reset(0);
@@ -1546,6 +1725,7 @@ module frontend_tb;
     wait_config_idle();
 
     // rst_q in mid-execution keeps the words written before it
+    test_name = "rst_q in mid-execution";
     baseline = weights_seen;
     send_packet(SLICE, weights_command(10'h100, 62), CLEAN);
     send_packet(SLICE, weights_command(10'h140, 4), CLEAN);
@@ -1562,6 +1742,7 @@ module frontend_tb;
     idle_percent = 20;
 
     // rst_core_q ends an open bank command
+    test_name = "rst_core_q with an open bank command";
     bank_hold = 1'b1;
     send_packet(SLICE, concat(bank_swap_3, weights_command(10'h3E0, 2)), CLEAN);
     wait_cycles(150);
@@ -1579,6 +1760,7 @@ module frontend_tb;
 
     // rst_q in mid-packet and mid-vector, with no source pause. The rest of
     // the cut packet is a framing error.
+    test_name = "rst_q in mid-packet";
     queue_vectors(40);
     payload = weights_command(10'h010, 40);
     payload[0] = 8'h7E;
@@ -1594,6 +1776,7 @@ module frontend_tb;
     wait_config_idle();
 
     // A bank command that waits through rst_q goes ahead of later commands
+    test_name = "bank command across rst_q";
     bank_hold = 1'b1;
     send_packet(SLICE, bank_swap_3, CLEAN);
     while (!bank_request) begin
@@ -1607,6 +1790,7 @@ module frontend_tb;
     wait_config_idle();
 
     // rst_half_q in mid-traffic, and a resync frame
+    test_name = "rst_half_q and resync";
     queue_vectors(60);
     wait_cycles(60);
     pulse_reset(1);
@@ -1617,6 +1801,7 @@ module frontend_tb;
     wait_samples_idle();
 
     // FIFO full: the egress stops reserving room
+    test_name = "FIFO full";
     room_percent = 0;
     idle_percent = 0;
     queue_vectors(30);
@@ -1644,8 +1829,10 @@ module frontend_tb;
              all_writes, all_takes, block_starts, max_fill, all_vector_errors, all_resync);
     $display("frontend: %0d packets, %0d weight words, %0d coefficient words, %0d bank changes, %0d status packets, %0d beats taken as ready rose",
              packets_sent, weights_seen, coefs_seen, bank_applied, status_packets, ready_first_taken);
-    $display("frontend: ring turned %0d times, at most %0d entries and %0d packets waiting, room low %0d times for %0d cycles",
-             ring_total / RING_ENTRIES, most_entries, most_waiting, room_falls, room_low_cycles);
+    $display("frontend: ring turned %0d times, room low %0d times for %0d cycles, %0d of them behind a segment command",
+             ring_total / RING_ENTRIES, room_falls, room_low_cycles, segment_room_low);
+    $display("frontend: %0d beats taken on cfg_alone, %0d held after a last beat alone and %0d with room, status CRC held by %0d and %0d beats, %0d cycles",
+             alone_cycles, ending_holds, room_holds, status_beats_low, status_beats_high, cycle);
     if (errors == 0) begin
       $display("frontend: PASS");
     end else begin
