@@ -41,13 +41,24 @@ $(RESULTS)/7_1_eco_hold.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(OPENROAD) -exit -no_init -log $(BUILD)/logs/7_1_eco_hold.log flow/scripts/eco.tcl
 
-$(RESULTS)/7_eco.odb: $(RESULTS)/7_1_eco_hold.odb
+$(RESULTS)/7_2_eco_route.odb: $(RESULTS)/7_1_eco_hold.odb
 	$(ECO_ENV) ECO_STEP=setup INPUT_ODB=$< OUTPUT_ODB=$@ \
 	LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
 	FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
 	DETAILED_ROUTE_END_ITERATION=$(call orfs_value,DETAILED_ROUTE_END_ITERATION) \
 	REPORTS_DIR=$(BUILD)/reports \
 	$(OPENROAD) -exit -no_init -log $(BUILD)/logs/7_2_eco_route.log flow/scripts/eco.tcl
+
+# ------------------------------------------------------------------------------
+# Routing markers
+# ------------------------------------------------------------------------------
+
+# Sign-off's routing check on the repaired database; the nets of its markers
+# are routed again, a round at a time
+$(RESULTS)/7_eco.odb: $(RESULTS)/7_2_eco_route.odb flow/scripts/route_check.sh flow/scripts/route_repair.tcl
+	BUILD=$(BUILD) OPENROAD=$(OPENROAD) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	DETAILED_ROUTE_END_ITERATION=$(call orfs_value,DETAILED_ROUTE_END_ITERATION) \
+	flow/scripts/route_check.sh $< $@
 
 # ------------------------------------------------------------------------------
 # Views of the ECO database
