@@ -353,10 +353,12 @@ goal, and 1.0's RTL lacks the status bit that today's bench checks.
 | 1.0     | `138d9bb` | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/prc.toml --release` | the limits at that commit (`signoff/prc.limits.toml`, no power goal) and its bench (`tb/prc_tb.sv`, without the status bit) | run 22 (at `60f0434`, whose 1.0 stages are 1.0's): SIGNOFF PASS, 29 passed, `7_eco.odb` byte-identical to run 17's |
 | 1.1     | `60f0434` | `make signoff`, `make eco1`, `make eco1-views`, then `signoff run signoff/prc_eco1.toml --release` | the same limits, and the bench with ECO 1's bench patch (`eco/eco1/bench.patch`) applied | run 22, from one checkout, 18,808 s: SIGNOFF PASS, 30 passed, nothing open; `8_eco1.odb` byte-identical to run 20's |
 
-ECO 1's patch machinery (`eco/eco1`, the `eco1` make targets and their
-scripts under `flow/eco1`, `signoff/prc_eco1.toml` and `views/eco1`) left
-main once run 22 had rebuilt release 1.1 from one checkout; it stands at
-`60f0434`, with which 1.1 is rebuilt.
+ECO 1's patches and scripts stay in the tree as they were at `60f0434`,
+where they run: `eco/eco1` (RTL and bench patches, design file),
+`flow/eco1.mk` and `flow/eco1/` (the `eco1` make targets and their scripts)
+and `signoff/prc_eco1.toml`. The Makefile does not include `flow/eco1.mk`,
+and CI runs none of them; 1.1 is rebuilt from a checkout of `60f0434`,
+which also holds ECO 1's views (`views/eco1`).
 
 Version 1.0 of the slice is summarized below.
 
