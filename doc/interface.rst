@@ -221,11 +221,13 @@ until its execution has read past them, so packets are received while earlier
 ones wait or execute. The buffer cannot take a beat while the entries taken,
 counting two for each beat of the packet being received, exceed 59, or while
 two or more packets wait to execute. A packet alone in the buffer always
-fits. The cycle after the last beat of a packet takes no beat.
+fits. The cycle after the last beat of a packet takes no beat. A packet of
+more than 33 beats is a framing error, and its beats after the 33rd are not
+stored.
 ``s_axis_tready`` is low for sample beats too while the buffer cannot take a
 beat. Execution frees the entries of a weights or coefficients command at one
-a ``clk_q`` cycle. Each command takes one cycle more, a status command three,
-and each packet two. A segment command also waits for a running evaluation
+a ``clk_q`` cycle. Each command takes one cycle more, a status command three
+(more while configuration beats arrive, section 10.2), and each packet two. A segment command also waits for a running evaluation
 (at most 300 ``clk_q`` cycles, section 8.3), a coefficient word waits while
 the engine reads, and a bank command waits for its precoding boundary
 (section 9.3). A source that sends configuration beats only in the four spare
