@@ -169,9 +169,9 @@ SIGNOFF_OUT=build/signoff/prc LIMITS=signoff/prc.limits.toml REPORT=power.txt \
 activity is vectorless, with each rate bounded by the frequency of its
 launching clock.
 
-A clean clone of commit `f3b4917` (ECO 1's machinery retired) ran
-`.ci/run` with an empty HOME in 1,065 s (11 passed, 0 failed); commit
-`8b77d1e` took 1,749 s beside two layout runs.
+A clean clone of commit `1910837` ran `.ci/run` with an empty HOME in
+1,737 s beside a layout run (11 passed, 0 failed); commit `f3b4917` took
+1,065 s alone.
 
 ## Status
 
