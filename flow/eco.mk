@@ -24,10 +24,12 @@ ECO_ENV = \
 	ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	LAYOUT_FLOW=1
 
-.PHONY: eco
+.PHONY: eco route-check
 
 # The stage's own targets are made once the layout exists
 eco: layout
+	$(MAKE) --no-print-directory $(RESULTS)/7_eco.odb
+	$(MAKE) --no-print-directory route-check
 	$(MAKE) --no-print-directory $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.spef
 
 # ------------------------------------------------------------------------------
@@ -41,7 +43,7 @@ $(RESULTS)/7_1_eco_hold.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(OPENROAD) -exit -no_init -log $(BUILD)/logs/7_1_eco_hold.log flow/scripts/eco.tcl
 
-$(RESULTS)/7_2_eco_route.odb: $(RESULTS)/7_1_eco_hold.odb
+$(RESULTS)/7_eco.odb: $(RESULTS)/7_1_eco_hold.odb
 	$(ECO_ENV) ECO_STEP=setup INPUT_ODB=$< OUTPUT_ODB=$@ \
 	LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
 	FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
@@ -53,12 +55,14 @@ $(RESULTS)/7_2_eco_route.odb: $(RESULTS)/7_1_eco_hold.odb
 # Routing markers
 # ------------------------------------------------------------------------------
 
-# Sign-off's routing check on the repaired database; the nets of its markers
-# are routed again, a round at a time
-$(RESULTS)/7_eco.odb: $(RESULTS)/7_2_eco_route.odb flow/scripts/route_check.sh flow/scripts/route_repair.tcl
+# Sign-off's routing check on the ECO database. The nets of its markers are
+# routed again, a round at a time, and the repaired database takes the
+# place of 7_eco.odb, which makes the views again; a clean database is left
+# as it is.
+route-check:
 	BUILD=$(BUILD) OPENROAD=$(OPENROAD) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	DETAILED_ROUTE_END_ITERATION=$(call orfs_value,DETAILED_ROUTE_END_ITERATION) \
-	flow/scripts/route_check.sh $< $@
+	flow/scripts/route_check.sh $(RESULTS)/7_eco.odb
 
 # ------------------------------------------------------------------------------
 # Views of the ECO database

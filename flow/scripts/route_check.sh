@@ -2,16 +2,18 @@
 # ==============================================================================
 # route_check.sh   Routing markers of the ECO database repaired in rounds
 # ==============================================================================
-# route_check.sh INPUT_ODB OUTPUT_ODB, from the project's root, with BUILD,
-# OPENROAD, ECO_ROUTE_THREADS and DETAILED_ROUTE_END_ITERATION set.
+# route_check.sh ODB, from the project's root, with BUILD, OPENROAD,
+# ECO_ROUTE_THREADS and DETAILED_ROUTE_END_ITERATION set.
 #
 # Sign-off's routing check runs on the database. Its markers name the nets
-# that the next round routes again (route_repair.tcl), and the database goes
-# on once the check is clean. A check that cannot run, a marker that names no
-# net, or markers left after the last round stop the stage.
+# that the next round routes again (route_repair.tcl). Once the check is
+# clean, a repaired database replaces ODB, whose first state is kept beside
+# it as *_unrepaired.odb; a clean ODB is not touched. A check that cannot
+# run, a marker that names no net, or markers left after the last round stop
+# the stage.
 set -u
-input=$1
-output=$2
+odb=$1
+input=$odb
 rounds=${ROUTE_REPAIR_ROUNDS:-3}
 work=$BUILD/route_check
 rm -rf "$work"
@@ -37,7 +39,10 @@ END
   cat "$work/check.$round.items"
   case "$status" in
     pass)
-      cp "$input" "$output"
+      if [ "$input" != "$odb" ]; then
+        mv "$odb" "${odb%.odb}_unrepaired.odb"
+        cp "$input" "$odb"
+      fi
       exit 0
       ;;
     fail|open) ;;
@@ -57,11 +62,11 @@ END
   fi
 
   round=$((round + 1))
-  repaired=$BUILD/results/7_2_route_repair_$round.odb
+  repaired=${odb%.odb}_repair_$round.odb
   INPUT_ODB=$input OUTPUT_ODB=$repaired MARKERS=$work/check.$((round - 1))/routing/violations.txt \
     REPORTS_DIR=$BUILD/reports \
-    $OPENROAD -exit -no_init -log "$BUILD/logs/7_2_route_repair_$round.log" flow/scripts/route_repair.tcl \
-    > /dev/null 2>&1 || { echo "route check: repair round $round failed, see $BUILD/logs/7_2_route_repair_$round.log"; exit 1; }
-  grep '^route repair' "$BUILD/logs/7_2_route_repair_$round.log"
+    $OPENROAD -exit -no_init -log "$BUILD/logs/7_eco_repair_$round.log" flow/scripts/route_repair.tcl \
+    > /dev/null 2>&1 || { echo "route check: repair round $round failed, see $BUILD/logs/7_eco_repair_$round.log"; exit 1; }
+  grep '^route repair' "$BUILD/logs/7_eco_repair_$round.log"
   input=$repaired
 done
