@@ -17,15 +17,15 @@ the worst setup path to each endpoint. A group of one clock is a reference.
    ============ ============ ======== ======= ======== ======= ========= ============= =================
    Launch       Capture      Setup SS Hold SS Setup FF Hold FF Endpoints Arrival diff. Timed, none false
    ============ ============ ======== ======= ======== ======= ========= ============= =================
-   ``clk_core`` ``clk_core`` 19.8     36.9    301.0    8.4     4516      30.1          reference
-   ``clk_core`` ``clk_half`` 550.4    39.0    657.4    13.6    260       39.5          yes
-   ``clk_core`` ``clk_q``    537.7    48.5    644.3    15.8    5         23.5          yes
-   ``clk_half`` ``clk_core`` 253.4    152.2   554.8    61.5    92        49.0          yes
-   ``clk_half`` ``clk_half`` 279.9    35.3    714.9    10.0    13379     40.8          reference
-   ``clk_half`` ``clk_q``    1360.6   68.1    1493.5   28.1    4         9.9           yes
-   ``clk_q``    ``clk_core`` 225.6    69.8    532.5    22.9    97        18.6          yes
-   ``clk_q``    ``clk_half`` 477.8    54.0    1038.4   7.4     937       46.1          yes
-   ``clk_q``    ``clk_q``    1328.4   37.2    1574.9   11.6    11157     24.1          reference
+   ``clk_core`` ``clk_core`` 21.4     34.1    271.7    10.4    4516      22.5          reference
+   ``clk_core`` ``clk_half`` 471.5    66.1    651.3    12.7    260       27.3          yes
+   ``clk_core`` ``clk_q``    467.0    48.2    616.0    19.8    5         22.2          yes
+   ``clk_half`` ``clk_core`` 259.4    147.6   551.9    65.5    92        34.7          yes
+   ``clk_half`` ``clk_half`` 220.2    35.8    693.5    9.7     13244     32.8          reference
+   ``clk_half`` ``clk_q``    1323.0   74.4    1477.6   32.4    4         41.8          yes
+   ``clk_q``    ``clk_core`` 263.5    55.7    552.3    15.9    97        25.0          yes
+   ``clk_q``    ``clk_half`` 509.2    47.6    1064.1   9.8     1612      64.3          yes
+   ``clk_q``    ``clk_q``    1021.5   31.5    1504.9   7.9     11301     34.8          reference
    ============ ============ ======== ======= ======== ======= ========= ============= =================
 
 The functional constraints hold no multicycle path, no false path and no

@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  120.794  early  103.672  u_parser/buffer_lanes[0].bytes[51][7]$_DFFE_PP_/CLK
-#   clk_half  late  127.246  early  107.922  lanes[3].u_lane/d2_q[13]$_DFFE_PP_/CLK
-#   clk_core  late  192.167  early  160.298  units[1].u_unit/reduced[197]$_DFF_P_/CLK
+#   clk_q     late  109.660  early   93.603  u_parser/buffer_lanes[2].bytes[28][7]$_DFFE_PP_/CLK
+#   clk_half  late  128.381  early  108.387  lanes[0].u_lane/x1[3]$_DFF_P_/CLK
+#   clk_core  late  177.650  early  150.794  units[1].u_unit/reduced[197]$_DFF_P_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1720.794  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 203.672   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1479.206  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -103.672  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1709.660  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 193.603   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1490.340  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -93.603   [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 582.754   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -107.922  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 837.246   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 107.922   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 581.619   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -108.387  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 838.381   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 108.387   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1017.246  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 107.922   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 762.754   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -107.922  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1018.381  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 108.387   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 761.619   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -108.387  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 642.167   [get_ports div_sync]
-set_input_delay -clock clk_core -min 160.298   [get_ports div_sync]
+set_input_delay -clock clk_core -max 627.650   [get_ports div_sync]
+set_input_delay -clock clk_core -min 150.794   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

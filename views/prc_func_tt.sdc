@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  139.732  early  119.393  u_parser/buffer_lanes[1].bytes[60][4]$_DFFE_PP_/CLK
-#   clk_half  late  146.590  early  124.350  u_egress/slot_data[1][101]$_DFFE_PP_/CLK
-#   clk_core  late  220.750  early  185.623  units[0].u_unit/acc[0][29]$_DFFE_PP_/CLK
+#   clk_q     late  125.660  early  106.272  u_parser/buffer_lanes[3].bytes[33][6]$_DFFE_PP_/CLK
+#   clk_half  late  147.059  early  125.036  u_egress/slot_data[5][152]$_DFFE_PP_/CLK
+#   clk_core  late  209.503  early  175.949  units[0].u_unit/acc[1][11]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1739.732  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 219.393   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1460.268  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -119.393  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1725.660  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 206.272   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1474.340  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -106.272  [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 563.410   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -124.350  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 856.590   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 124.350   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 562.941   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -125.036  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 857.059   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 125.036   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1036.590  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 124.350   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 743.410   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -124.350  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1037.059  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 125.036   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 742.941   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -125.036  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 670.750   [get_ports div_sync]
-set_input_delay -clock clk_core -min 185.623   [get_ports div_sync]
+set_input_delay -clock clk_core -max 659.503   [get_ports div_sync]
+set_input_delay -clock clk_core -min 175.949   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets
