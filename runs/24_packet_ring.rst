@@ -119,3 +119,84 @@ bytes of the single buffer and gives back the rest by dropping registers
 that held constants or a second copy: the status packet's start, stop and
 length bytes, and the egress's sample of ``status_words``, which the parser
 holds from before ``status_toggle`` rises until the packet has left.
+
+4 Run 28
+========
+
+``make signoff`` from a clean clone of ``8ec7917`` took 15,487 s at 8
+threads, beside CI and the other checks below. Synthesis gave 105,902
+cells. The tree stage inserted 1,997 hold buffers (run 23: 1,731), and the
+detailed route took 65 min and ended with 0 violations. The ECO stage found
+no hold or setup miss, added one slew buffer on a scan input net, and routed
+2 nets again in 2,257 s, most of it in the router's pass over the block;
+there was no DRT-1231.
+
+The sign-off in that ``make signoff`` judged ``8ec7917``'s bench, whose
+status matching predates the packet ring: ``bench`` failed on
+``test=status`` with 8 misses, as in section 2, and ``rebuilt`` on the
+views of run 23. That sign-off was stopped after ``power``; the project
+scripts of the same ``make signoff`` then ran: clock targets passed in all
+four runs, cross-ratio passed, SLVT share 6.9%, outline and pins passed,
+the scan shift passed (14,252 flops on 16 chains of 890 to 891), and the
+reset test passed. The drop maps failed for want of the stopped run's
+voltage files and were drawn from the sign-off below.
+
+The routing check stage (``flow/scripts/route_check.sh``, not yet in
+``8ec7917``'s chain) ran on a copy of the ECO database: sign-off's routing
+check found no marker, open, short or wire outside the die, and failed
+only on the pending row of run 23's marker, which then left
+``signoff/pending``; with it gone the stage passed (1,207 s).
+
+Sign-off then ran on the same build from a clean clone of ``f4cc028``
+(today's bench, run 28's views committed, no pending row) with
+``--record``: SIGNOFF PASS with 28 checks passed in 4,172 s (``lock``, ``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable, ``record`` written to ``runs/signoff.csv``). Routing, DRC, LVS, equivalence, the bench (16 of 16), gate simulation, coverage, mutants, slack in both modes at SS, TT and FF, power and IR all passed.
+
+.. table:: Sign-off figures, run 28
+
+   ========================= ===================== ========================
+   Figure                    Run 28                Run 23
+   ========================= ===================== ========================
+   Setup slack, worst        +21.4 ps               +19.8 ps
+   Hold slack, worst         +7.9 ps                +7.45 ps
+   Power                     70.14 mW               69.75 mW
+   Cell area                 14,859 um2                14,861 um2
+   Wire length               568,590 um                570,290 um
+   Static drop, VDD / VSS    1.10% / 1.30%                  1.09% / 1.28%
+   ========================= ===================== ========================
+
+.. table:: Clock targets at SS, run 28 (``scripts/clock_targets.tcl``)
+
+   ====================================== ======================= ======================= =======
+   Figure                                 Run 28                  Run 23                  Limit
+   ====================================== ======================= ======================= =======
+   skew ``clk_core`` / ``clk_half`` /     29.5 / 44.0 / 41.5 ps   38.3 / 56.3 / 31.4 ps   80 ps
+   ``clk_q``
+   insertion ``clk_core``                 282.4 ps                299.2 ps                350 ps
+   skew ``scan_clk`` (shift)              67.6 ps                 78.7 ps                 80 ps
+   cross-ratio arrival difference         64.3 ps                 49.0 ps                 80 ps
+   SRAM offsets ahead of launching flops  -29.3 to +13.1 ps (FF)  -24.2 to +12.2 ps (FF)  none
+   hold buffers on SRAM inputs            103                     81                      none
+   ====================================== ======================= ======================= =======
+
+5 Open
+======
+
+* Run 28's layout was built at ``8ec7917``. The routing check stage of
+  ``5564248`` ran on a copy of its ECO database, not inside that
+  ``make signoff``, and has not met a marker, so its repair rounds are
+  unexercised.
+* The status packet's assembly takes the receive CRC chain only in cycles
+  without a configuration beat, so configuration beats every cycle delay
+  it until the packet buffer is full; the bound of six vectors counts from
+  the assembly (interface specification, section 10.2).
+* The bench's status matching keeps every request that executed within
+  ``MERGE_BOUND`` of a packet's offer as optional, which accepts merges that
+  the old matching rejected.
+* The parser can raise ``segment_write`` on the edge at which a block-start
+  take starts an evaluation; the engine then restarts with the new segment,
+  an order that section 12 allows. The front-end unit bench's check that no
+  segment is written while the engine is busy fails on that with
+  ``+verilator+seed+9``, not with the default seed that CI runs. The same
+  logic was in the parser before.
+* Floorplan utilization is 52.78%, 0.22 points inside the target, so a
+  further RTL change of about 90 um2 would leave it.

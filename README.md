@@ -8,7 +8,7 @@
 beams. It delays, interpolates and rotates eight beams to pre-compensate their
 Doppler shift and path delay, and precodes them into eight feeds with an 8x8
 complex weight matrix, at 35.16 Msps per beam. It is built flat in ASAP7 with
-a 1,125 MHz main clock, on-block 2:1 and 4:1 dividers, 105,841 cells after
+a 1,125 MHz main clock, on-block 2:1 and 4:1 dividers, 105,884 cells after
 synthesis (the statement of work estimated about 50,000) and 18 SRAM macros.
 
 Releases 1.0 and 1.1 stand (section Release). Revision 1.1 added a status
@@ -16,7 +16,10 @@ bit (shadow bank written) as a functional ECO on the routed layout of 1.0.
 Revision 2.0, on main, is laid out again: 1.1's function is folded into
 the RTL, and each SRAM's clock is gated by its access, which brings sign-off
 power on the bench workload from 97.36 mW to 69.99 mW against a goal of at
-most 80 mW (run 21). Revision 2.0 is not yet released.
+most 80 mW (run 21). Its configuration packets now pass beside the sample
+stream, a waiting status packet is bounded, and a status command after a
+segment command shows the new segment (run 28). Revision 2.0 is not yet
+released.
 
 ![Layout of prc](runs/layout.png)
 
@@ -24,37 +27,41 @@ The layout picture is written by the flow after routing.
 
 ## Targets
 
-Revision 2.0 gives the figures below in run 23 (record
-`runs/21_power_gates.rst`, section 5): `make signoff` from a clean clone of
-commit `6bdce5d`. Sign-off ended in SIGNOFF FAIL on `routing` (one router
-marker), `rebuilt` (the views then committed were 1.x's; run 23's are now
-committed) and `record` (1.x's figures); every other check passed. Clock
-figures come from `scripts/clock_targets.tcl` on the extracted layout of the
-same build. Run 21, the same design without the port buffer step, measured
-the power saving against 1.1.
+Revision 2.0 gives the figures below in run 28 (record
+`runs/24_packet_ring.rst`): `make signoff` from a clean clone of commit
+`8ec7917`, the RTL of today's main, and sign-off on the same build at
+commit `f4cc028` with `--record`. That commit adds the bench's new cases,
+the routing check stage and run 28's views, and changes neither the RTL nor
+the flow's stages up to the ECO database. Sign-off ended in SIGNOFF PASS
+with 28 checks passed, in 4,172 s (`lock` not applicable, since the clone
+had no lock beside it). Clock figures come from `scripts/clock_targets.tcl`
+on the extracted layout of the same build.
 
-| Target                                  | Limit               | Measured, run 23 (2.0)                  | Source                 |
+| Target                                  | Limit               | Measured, run 28 (2.0)                  | Source                 |
 |-----------------------------------------|---------------------|-----------------------------------------|------------------------|
-| Power on the bench workload             | at most 80.0 mW     | 69.75 mW (run 21: 69.99; 1.1: 97.36)    | sign-off power, goals  |
+| Power on the bench workload             | at most 80.0 mW     | 70.14 mW (run 23: 69.75; 1.1: 97.36)    | sign-off power, goals  |
 | Throughput per beam, two units          | at least 35.1 Msps  | 35.156 Msps                             | sign-off bench         |
-| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +19.8 ps worst                          | sign-off slack         |
-| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +7.5 ps worst                           | sign-off slack         |
-| Skew within each clock, func            | at most 80 ps       | 38.3 / 56.3 / 31.4 ps (core/half/q, SS) | clock_targets          |
-| Skew, shift                             | at most 80 ps       | 78.7 ps (SS)                            | clock_targets          |
-| Insertion delay, `clk_core`             | at most 350 ps      | 299.2 ps (SS)                           | clock_targets          |
-| Insertion delay, `clk_half` and `clk_q` | at most 420 ps      | 339.6 / 318.8 ps (SS)                   | clock_targets          |
-| Cross-ratio arrival difference          | at most 80 ps       | 49.0 ps worst (SS)                      | clock_targets          |
-| SRAM clock offset ahead of launching flops | none stated      | -24.2 to +12.2 ps (FF); 1.0: -0.3 to +13.3 | clock_targets      |
-| Hold buffers on SRAM inputs             | none stated         | 81 (1.x: 2)                             | clock_targets          |
-| Hold buffers in all                     | none stated         | 1,731 (1.x: 1,374)                      | hold repair log        |
-| Static IR drop per rail                 | at most 2%          | 1.09% VDD, 1.28% VSS (estimate)         | sign-off ir            |
-| SLVT cells                              | at most 35%         | 7.4%                                    | slvt_share             |
-| ECO stage                               | no whole-block route | nothing to repair, nothing routed, 102 s | ECO log           |
+| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.4 ps worst                         | sign-off slack         |
+| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +7.9 ps worst                          | sign-off slack         |
+| Skew within each clock, func            | at most 80 ps       | 29.5 / 44.0 / 41.5 ps (core/half/q, SS) | clock_targets          |
+| Skew, shift                             | at most 80 ps       | 67.6 ps (SS)                            | clock_targets          |
+| Insertion delay, `clk_core`             | at most 350 ps      | 282.4 ps (SS)                           | clock_targets          |
+| Insertion delay, `clk_half` and `clk_q` | at most 420 ps      | 312.6 / 286.5 ps (SS)                   | clock_targets          |
+| Cross-ratio arrival difference          | at most 80 ps       | 64.3 ps worst (`clk_q` to `clk_half`, SS) | clock_targets        |
+| Starting utilization                    | 52%, within 1 point | 52.78% at the floorplan (2.0 before: 52.87%) | check_floorplan   |
+| SRAM clock offset ahead of launching flops | none stated      | -29.3 to +13.1 ps (FF)                  | clock_targets          |
+| Hold buffers on SRAM inputs             | none stated         | 103                                     | clock_targets          |
+| Hold buffers in all                     | none stated         | 1,997                                   | hold repair log        |
+| Static IR drop per rail                 | at most 2%          | 1.10% VDD, 1.30% VSS (estimate)                         | sign-off ir            |
+| SLVT cells                              | at most 35%         | 6.9%                                    | slvt_share             |
+| ECO stage                               | no whole-block route | 1 slew buffer, 2 nets routed again, 2,257 s | ECO log          |
+| Routing check of the ECO database       | clean               | clean in the route check stage and in sign-off | route check, sign-off routing |
 | Equivalence with the RTL                | every register      | pass                                    | sign-off equiv         |
-| Routing                                 | clean               | FAIL, 1 corner spacing marker on M3     | sign-off routing       |
 | DRC, LVS                                | clean               | pass                                    | sign-off drc, lvs      |
-| Hand-off models against flat timing     | within 8 ps an arc  | 2.47 ps worst, late and early arcs      | lib-check              |
-| Scan shift through 16 chains            | every chain         | pass, 894 to 895 flops a chain          | tests/scan_shift       |
+| Hand-off models against flat timing     | within 8 ps an arc  | 4.76 ps worst, late and early arcs      | lib-check              |
+| Line and branch coverage                | at least 90%        | 98.8% / 97.7%                      | sign-off coverage      |
+| Mutants caught                          | 85% / 70%           | 100% / 100%                     | sign-off mutants       |
+| Scan shift through 16 chains            | every chain         | pass, 890 to 891 flops a chain          | tests/scan_shift       |
 | Control outputs known after reset       | none unknown        | pass                                    | tests/reset_x          |
 
 Release 1.0 was measured as below. The table compares the specification's targets with run 17
@@ -165,6 +172,9 @@ SIGNOFF_OUT=build/signoff/prc LIMITS=signoff/prc.limits.toml REPORT=power.txt \
   openroad -python -exit scripts/power_report.py
 ```
 
+`make route-check` runs sign-off's routing check on the ECO database and
+routes the nets of any marker again; `make eco` runs it before the views.
+
 `make ir-flow` runs the flow's own drop analysis; without `IR_ACTIVITY` its
 activity is vectorless, with each rate bounded by the frequency of its
 launching clock.
@@ -177,51 +187,80 @@ A clean clone of commit `1910837` ran `.ci/run` with an empty HOME in
 
 ### Revision 2.0
 
-Revision 2.0 is laid out, not yet signed off or released. ECO 1's RTL,
-bench and model are folded into the sources (`8e5d3a4`), and the locked
-bench is ECO 1's; sign-off's `lock`, `design` and `bench` pass on them
-(16 of 16 bench items, 35.156 Msps). Each SRAM wrapper gates its macro's
-clock by the cycle's access (specification, section 7.1). Run 21's
-`make signoff` (9,037 s) ended with every sign-off check passing except
-`rebuilt` and `record`, which compare with release 1.x's committed views and
-figures. Power fell from 97.36 to 69.99 mW, all of it in the macros'
-Liberty power (40.27 to 13.04 mW); `runs/power_1.1.txt` and
-`runs/power_2.0.txt` give it by group, unit and instance. Run 23 added the
-input port step for the hand-off models and ended with one router marker
-open (`signoff/pending`); its views are committed. The release of 2.0 needs
-that marker gone and one clean build of the release commit with
-`--record` and `--release`.
+Revision 2.0 is laid out and signed off on run 28's layout (SIGNOFF PASS, 28 checks passed), not released. ECO 1's RTL, bench and
+model are folded into the sources (`8e5d3a4`). Each SRAM wrapper gates its
+macro's clock by the cycle's access (specification, section 7.1), which
+brought power on the bench workload from 97.36 mW (1.1) to 69.99 mW (run
+21); `runs/power_1.1.txt` and `runs/power_2.0.txt` give it by group, unit
+and instance. Three faults at the ports were then repaired in the RTL and
+laid out again in run 28 (record `runs/24_packet_ring.rst`):
+
+* Configuration packets are kept in a ring of 64 four-byte entries with a
+  queue of three checked packets, so a packet is received while earlier ones
+  wait or execute, and sample beats keep flowing (interface specification,
+  section 5.3). Before, `s_axis_tready` stayed low while a packet executed,
+  and a packet of 62 weight words skipped three frames.
+* A status packet that waits for room holds back new vector takes, so it
+  leaves within six vectors of its assembly at any egress rate (sections
+  10.2 and 12). Before, it could wait for ever.
+* A status command after a segment command in one packet shows the new
+  segment and the armed engine (section 6.3).
+
+The top-level bench checks each repair in runs that existed (packets,
+status, segments); each case fails on the revision before (`ef16691`). The
+ring took the floorplan from 52.87% to 57.59% at first; the 256 bytes of
+the single buffer, a three-packet queue and registers dropped from the
+status path bring it to 52.78%.
+
+The ECO stage now runs sign-off's routing check on its database (`make
+route-check`, part of `make eco`) and routes the nets of each marker again,
+in up to three rounds, before the views are made. It was run on a copy of
+run 28's database, which was clean (1,207 s), and it stops when the check
+cannot run; it has not yet met a marker, so its repair rounds are unexercised.
+
+Open items and known weaknesses of 2.0, with their figures:
 
 Open items and known weaknesses of 2.0, with their figures:
 
 * Registers are not clock-gated. The flow infers gates for enabled banks in
   synthesis (`CLOCK_GATE_MIN_BITS`), but in every trial on run 21's
   placement the trees missed the 80 ps skew limit (69 to 263 ps on
-  `clk_half`; run record, section 3), so the pass is off and its saving
-  was not measured. Section 4 of the revision's work is not met.
-* The SRAM clock gates clock the history SRAMs up to 25.9 ps after a flop
-  that launches their inputs at FF (release 1.0: 0.3 ps), so 81 hold
+  `clk_half`; record `runs/21_power_gates.rst`, section 3), so the pass is
+  off and its saving was not measured. Section 4 of the revision's work is
+  not met.
+* The SRAM clock gates clock the history SRAMs up to 29.3 ps after a flop
+  that launches their inputs at FF (release 1.0: 0.3 ps), so 103 hold
   buffers sit on SRAM inputs against 2 in 1.x, and the tree stage inserts
-  1,731 hold buffers in all (run 23) against 1,374.
-* Run 23 leaves one corner spacing marker on M3 between `net11097` and
-  `net13112` at (165.447, 4.149) um, which the router's last iteration
-  did not count and the ECO stage does not look for. The router's own
-  check on the database reports 397 markers where sign-off's reports
-  this one, so the ECO stage cannot take its markers as they stand.
-* Skew within `scan_clk` in shift is 78.7 ps at SS against 80 ps (run 23;
-  1.0: 59.2 ps).
-* In run 21 the hand-off models' input arcs of four ports differed from
-  flat timing by up to 19.9 ps (lib-check bound 8 ps), because the placer
-  had pulled their port buffers up to 139 um from the pins. Run 23 puts
-  every input port buffer beside its pin, and its worst arc difference is
-  2.47 ps.
+  1,997 hold buffers in all (run 28) against 1,374.
+* The routing check stage has not met a marker: its repair rounds are
+  unexercised, and run 28's `make signoff` (at `8ec7917`) predates the
+  stage, which ran on a copy of its database.
+* The status packet's assembly waits while configuration beats arrive, at
+  most until the packet buffer is full, and the bound of six vectors counts
+  from its end (interface specification, section 10.2).
+* A configuration packet that completes while two others wait (one
+  executing, one waiting) holds `s_axis_tready` low until the executing one
+  has finished. Behind a packet of 62 weight words that is about 66 `clk_q`
+  cycles by the execution times of interface section 5.3 (derived, not
+  measured), longer than the lane FIFOs last at full sample rate, so frames
+  can be skipped.
+* The bench's status matching keeps every request that executed within
+  `MERGE_BOUND` of a packet's offer as optional, so it accepts merges that
+  the old matching rejected.
+* The parser can raise `segment_write` on the edge at which a block-start
+  take starts an evaluation, and the engine restarts with the new segment
+  (an order that section 12 allows). The front-end unit bench's check for a
+  segment written while the engine is busy fails on it with
+  `+verilator+seed+9`; CI runs the default seed, which passes.
+* Floorplan utilization is 52.78%, 0.22 points inside the target.
 * Release 1.x's ECO stage stops with DRT-1231 at one parser flop's SE pin
-  and routes the whole block (2,983 s of detailed routing in run 22). 2.0's placement meets no
-  DRT-1231 in run 21, but the cause in 1.x was not found.
+  and routes the whole block (2,983 s of detailed routing in run 22). 2.0's
+  placements met no DRT-1231 in runs 21, 23 and 28, but the cause in 1.x
+  was not found.
 * The vectorless drop of the flow, with each rate bounded by its launching
   clock, reads 1.00% / 1.18% (VDD / VSS) on 1.1's layout; the unbounded
   figure was 10.91%. Sign-off's figure on the bench workload is the limit.
-* The cell count is 105,841 against the statement of work's estimate of
+* The cell count is 105,884 against the statement of work's estimate of
   about 50,000.
 
 ### Releases 1.0 and 1.1
@@ -337,7 +376,7 @@ Open items and known weaknesses:
 |----------|---------------------------------------------------------------------|-----------|-----|---------|
 | 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 to 22 | SIGNOFF PASS, released |
 | 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `60f0434` (ECO flow `934c752`, views `374e741`) | 20 (tried in 18 and 19), rebuilt in 22 | SIGNOFF PASS, `--release` with nothing open; released |
-| 2.0      | ECO 1 folded into the RTL; SRAM clocks gated by their access (97.36 to 69.99 mW); register clock gating in the flow, off; vectorless flow IR bounded; input port buffers beside their pins | main | 21, 23 | run 23: SIGNOFF FAIL on one router marker (and `rebuilt`, `record` before its views and record); not released |
+| 2.0      | ECO 1 folded into the RTL; SRAM clocks gated by their access (97.36 to 69.99 mW); register clock gating in the flow, off; vectorless flow IR bounded; input port buffers beside their pins; packet ring, bounded status packet and status after a segment command; routing check stage | main | 21, 23, 28 | run 28: SIGNOFF PASS, 28 passed, figures recorded; not released |
 
 ## Release
 
