@@ -187,8 +187,9 @@ A clean clone of commit `1910837` ran `.ci/run` with an empty HOME in
 
 ### Revision 2.0
 
-Revision 2.0 is laid out and signed off on run 28's layout (SIGNOFF PASS, 28 checks passed), not released. ECO 1's RTL, bench and
-model are folded into the sources (`8e5d3a4`). Each SRAM wrapper gates its
+Revision 2.0 is laid out and signed off on run 28's layout (SIGNOFF PASS,
+28 checks passed), and not released. ECO 1's RTL, bench and model are
+folded into the sources (`8e5d3a4`). Each SRAM wrapper gates its
 macro's clock by the cycle's access (specification, section 7.1), which
 brought power on the bench workload from 97.36 mW (1.1) to 69.99 mW (run
 21); `runs/power_1.1.txt` and `runs/power_2.0.txt` give it by group, unit
