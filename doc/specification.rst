@@ -505,8 +505,9 @@ accumulate stages, each of which must fit the 796.9 ps left of a
 
 Each input port's buffer is placed beside its pin after global placement
 and drives the wire to its loads itself, so that the port sees one short
-wire and the hand-off models' input arcs match flat timing (run 23: 2.47
-ps worst, against 19.9 ps in run 21 with buffers up to 139 um away).
+wire and the hand-off models' input arcs match flat timing (run 28: 4.76
+ps worst over all arcs, against 19.9 ps in run 21 with buffers up to 139 um
+away).
 
 10 Clock tree and power grid
 ============================
