@@ -179,9 +179,8 @@ routes the nets of any marker again; `make eco` runs it before the views.
 activity is vectorless, with each rate bounded by the frequency of its
 launching clock.
 
-A clean clone of commit `1910837` ran `.ci/run` with an empty HOME in
-1,737 s beside a layout run (11 passed, 0 failed); commit `f3b4917` took
-1,065 s alone.
+A clean clone of commit `8b47674` ran `.ci/run` with an empty HOME in
+1,950 s (11 passed, 0 failed); commit `f3b4917` took 1,065 s alone.
 
 ## Status
 
