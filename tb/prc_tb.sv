@@ -136,6 +136,7 @@ module prc_bench #(
   localparam int CORE_RESET_PASSES = 32;
 
   typedef bit [31:0] words_t [$];
+  typedef bytes_t    payloads_t [$];
 
   localparam int CHANGE_WEIGHTS      = 0;
   localparam int CHANGE_COEFFICIENTS = 1;
@@ -2165,10 +2166,26 @@ module prc_bench #(
     finish_run(300 * length_scale / 4);
   endtask
 
-  // Skipped-frame counter from a status packet of its own
+  function automatic bit request_open();
+    foreach (requests[index]) begin
+      if (!requests[index].optional) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Skipped-frame counter from a status packet of its own. Earlier requests
+  // are answered first, or their packet would be taken for this one and give
+  // an older count.
   task automatic skipped_now(output int value);
     int start;
+    int limit;
     wait_config_sent();
+    limit = 0;
+    while (request_open() && !stuck(limit, 400 * FRAME, "earlier status requests to be answered")) begin
+      @(cycle_done);
+    end
     start = status_packets;
     request_status();
     wait_status(start + 1);
@@ -2177,15 +2194,14 @@ module prc_bench #(
 
   // Configuration beats must fit the ingress beats that samples leave free,
   // so no frame may be skipped while the lane FIFOs sit at their ready limit
-  task automatic long_packet_case(string name, bytes_t first, bytes_t second, bit burst);
+  task automatic long_packet_case(string name, payloads_t payloads, bit burst);
     int earlier;
     int later;
     frames(10);
     skipped_now(earlier);
     config_first = burst;
-    send(first);
-    if (second.size() > 0) begin
-      send(second);
+    foreach (payloads[index]) begin
+      send(payloads[index]);
     end
     wait_config_sent();
     config_first = 1'b0;
@@ -2199,9 +2215,11 @@ module prc_bench #(
   // Packets of 33 beats with a source that offers samples whenever it can.
   // Set 7 of bank 0 and beam 6 of the delay table are never read here.
   task automatic long_packet_cases();
-    bytes_t    empty;
     bytes_t    weights [2];
     bytes_t    coefficients;
+    bytes_t    swap;
+    bytes_t    status;
+    bytes_t    single [2];
     bit [63:0] words [$];
     for (int index = 0; index < 31; index++) begin
       words.push_back({$urandom, $urandom});
@@ -2214,14 +2232,24 @@ module prc_bench #(
     end
 
     source_paced    = 1'b0;
-    vectors_to_send = vectors_to_send + 200;
+    vectors_to_send = vectors_to_send + 280;
     frames(8);
-    long_packet_case("weights of 62 words between samples", weights[0], empty, 1'b0);
-    long_packet_case("coefficients of 31 words between samples", coefficients, empty, 1'b0);
-    long_packet_case("weights of 62 words back to back", weights[1], empty, 1'b1);
-    long_packet_case("coefficients of 31 words back to back", coefficients, empty, 1'b1);
-    long_packet_case("weights and coefficients in a row", weights[0], coefficients, 1'b0);
-    long_packet_case("two weights packets in a row", weights[1], weights[0], 1'b0);
+    long_packet_case("weights of 62 words between samples", '{weights[0]}, 1'b0);
+    long_packet_case("coefficients of 31 words between samples", '{coefficients}, 1'b0);
+    long_packet_case("weights of 62 words back to back", '{weights[1]}, 1'b1);
+    long_packet_case("coefficients of 31 words back to back", '{coefficients}, 1'b1);
+    long_packet_case("weights and coefficients in a row", '{weights[0], coefficients}, 1'b0);
+    long_packet_case("two weights packets in a row", '{weights[1], weights[0]}, 1'b0);
+
+    // Bank 0 set 0 is active from the swap to the swap back, which leaves
+    // bank 0 as the shadow for the last case and the rest of the test
+    swap      = bank_payload(1'b1, 0);
+    status    = status_payload();
+    single[0] = weight_payload(510, random_words(1, 4000));
+    single[1] = weight_payload(511, random_words(1, 4000));
+    long_packet_case("weights, swap and status request in a row", '{weights[0], swap, status}, 1'b0);
+    send(swap);
+    long_packet_case("weights and two one-word packets in a row", '{weights[1], single[0], single[1]}, 1'b0);
     full_rate();
   endtask
 
