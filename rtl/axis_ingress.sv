@@ -203,7 +203,7 @@ module axis_ingress (
   // Ready is decided a cycle ahead, and up to three taken beats are not yet
   // in the fill count, so at most one more vector can complete behind it.
   // The beat after the last beat of a packet is held for a cycle, so that
-  // the parser meets at most two packet ends before it can drop cfg_room.
+  // cfg_alone and cfg_room have seen the packet end before the next beat.
   logic packet_ending;
 
   assign packet_ending = beat_taken && s_axis_tuser[7] && s_axis_tlast;

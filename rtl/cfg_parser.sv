@@ -54,6 +54,7 @@ module cfg_parser (
 
   typedef enum logic [3:0] {
     IDLE,
+    HEADER,
     COMMAND,
     WEIGHTS,
     COEF_LOW,
@@ -197,8 +198,10 @@ module cfg_parser (
   // and payload byte p lies in byte lane p mod 4 at entry base + p / 4. Byte 0
   // of the payload is byte 4 of the first beat, so the low half of beat k
   // fills entry base + 2k - 1 and the high half entry base + 2k, and each
-  // entry takes only one half. Packets are received behind the ones that wait
-  // or execute, and entries are freed as the executing packet is read. Bases
+  // entry takes only one half. The first beat's low half, with the source
+  // and the length, fills entry base - 1, so a packet of B beats takes B
+  // pairs of entries. Packets are received behind the ones that wait or
+  // execute, and entries are freed as the executing packet is read. Bases
   // are counted in pairs of entries, with a wrap bit.
 
   logic [5:0]  write_pair;
@@ -215,7 +218,7 @@ module cfg_parser (
   assign beat_pair  = write_pair[4:0] + beat_index[4:0];
   assign high_entry = {beat_pair, 1'b0};
   assign low_entry  = {beat_pair - 5'd1, 1'b1};
-  assign low_write  = cfg_valid && (beat_index != 6'd0) && (beat_index <= 6'd32);
+  assign low_write  = cfg_valid && (beat_index <= 6'd32);
   assign high_write = cfg_valid && (beat_index < 6'd32);
 
   for (genvar lane = 0; lane < 4; lane++) begin : buffer_lanes
@@ -339,55 +342,44 @@ module cfg_parser (
   assign packet_good = !frame_error && !crc_error && ((header_destination == slice_address) || (header_destination == BROADCAST));
 
   // ----------------------------------------------------------------------------
-  // Packet queue
+  // Waiting packets
   // ----------------------------------------------------------------------------
 
-  // Checked packets wait here in order for the executor, with their payload
-  // length and source address. Each starts where the one before it ended.
-  logic [7:0] queue_length [3];
-  logic [7:0] queue_source [3];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic [1:0] queue_count;
+  // Checked packets wait in the ring in order, each with its header entry.
+  // The low half of a 33-beat packet's last beat overwrites its own header
+  // entry, so its length and source are taken from the receive registers,
+  // which keep them because no beat is taken until it executes.
   logic [5:0] next_pair;
-  logic [5:0] head_pairs;
+  logic       packet_waiting;
+  logic       long_waiting;
+  logic [7:0] start_length;
+  logic [7:0] start_source;
+  logic [8:0] start_beats;
 
   // A bank command left open by rst_q still applies, so a packet after the
   // reset waits for it
-  assign packet_push   = packet_end && packet_good;
-  assign execute_start = (queue_count != 2'd0) && !bank_request
-                      && ((state == IDLE) || ((state == FINISH) && !coef_write));
+  assign packet_push    = packet_end && packet_good;
+  assign packet_waiting = next_pair != write_pair;
+  assign execute_start  = packet_waiting && !bank_request
+                       && ((state == IDLE) || ((state == FINISH) && !coef_write));
 
-  // A packet of N payload bytes has N + 7 bytes in (N + 14) / 8 beats, and
-  // takes a pair of entries a beat, 32 pairs for 33 beats
-  always_comb begin
-    logic [8:0] beats;
-    beats      = ({1'b0, queue_length[queue_read]} + 9'd14) >> 3;
-    head_pairs = (beats > 9'd32) ? 6'd32 : beats[5:0];
-  end
-
-  always_ff @(posedge q_clk) begin
-    if (packet_push) begin
-      queue_length[queue_write] <= header_length;
-      queue_source[queue_write] <= header_source;
-    end
-  end
+  // A packet of N payload bytes has N + 7 bytes in (N + 14) / 8 beats
+  assign start_length = long_waiting ? payload_length : window[31:24];
+  assign start_source = long_waiting ? packet_source : window[23:16];
+  assign start_beats  = ({1'b0, start_length} + 9'd14) >> 3;
 
   always_ff @(posedge q_clk) begin
     if (rst_q) begin
-      queue_write <= 2'd0;
-      queue_read  <= 2'd0;
-      queue_count <= 2'd0;
-      next_pair   <= 6'd0;
+      next_pair    <= 6'd0;
+      long_waiting <= 1'b0;
     end else begin
-      if (packet_push) begin
-        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+      if (state == HEADER) begin
+        next_pair    <= next_pair + start_beats[5:0];
+        long_waiting <= 1'b0;
       end
-      if (execute_start) begin
-        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
-        next_pair  <= next_pair + head_pairs;
+      if (packet_push && (beat_index == 6'd32)) begin
+        long_waiting <= 1'b1;
       end
-      queue_count <= queue_count + {1'b0, packet_push} - {1'b0, execute_start};
     end
   end
 
@@ -396,24 +388,26 @@ module cfg_parser (
   // ----------------------------------------------------------------------------
 
   // The oldest entry still needed is the executing packet's read entry, else
-  // the base of the oldest waiting packet, else the packet being received.
-  // Ready is registered in the ingress, and the ingress holds the beat after
-  // a last beat, so after cfg_room falls the parser still gets up to two
-  // beats, which can reach four entries further and end two packets. A
+  // the header entry of the oldest waiting packet, else that of the packet
+  // being received. Ready is registered in the ingress, and the ingress
+  // holds the beat after a last beat, so after cfg_room falls the parser
+  // still gets up to two beats, which can reach four entries further. A
   // packet that is alone in the ring always fits (cfg_alone).
   always_comb begin
-    if (state != IDLE) begin
+    if (state == HEADER) begin
+      read_limit = {execute_pair, 1'b0} - 7'd1;
+    end else if (state != IDLE) begin
       read_limit = {execute_pair, 1'b0} + {1'b0, pointer[7:2]};
-    end else if (queue_count != 2'd0) begin
-      read_limit = {next_pair, 1'b0};
+    end else if (packet_waiting) begin
+      read_limit = {next_pair, 1'b0} - 7'd1;
     end else begin
-      read_limit = {write_pair, 1'b0};
+      read_limit = {write_pair, 1'b0} - 7'd1;
     end
   end
 
   assign used_entries = {1'b0, {write_pair, 1'b0} - read_limit} + {1'b0, beat_index, 1'b0};
-  assign cfg_room     = (used_entries <= 8'd59) && (queue_count <= 2'd1);
-  assign cfg_alone    = (state == IDLE) && (queue_count == 2'd0) && !packet_end;
+  assign cfg_room     = used_entries <= 8'd59;
+  assign cfg_alone    = (state == IDLE) && !packet_waiting && !packet_end;
 
   // ----------------------------------------------------------------------------
   // Receive
@@ -450,7 +444,7 @@ module cfg_parser (
       end
 
       if (packet_push) begin
-        write_pair <= write_pair + ((beat_index == 6'd32) ? 6'd32 : beat_index + 6'd1);
+        write_pair <= write_pair + beat_index + 6'd1;
       end
 
       if (packet_end && frame_error) begin
@@ -496,6 +490,13 @@ module cfg_parser (
 
       case (state)
         IDLE: begin
+        end
+
+        HEADER: begin
+          execute_length <= start_length;
+          execute_source <= start_source;
+          pointer        <= 8'd0;
+          state          <= COMMAND;
         end
 
         COMMAND: begin
@@ -625,11 +626,9 @@ module cfg_parser (
       endcase
 
       if (execute_start) begin
-        execute_pair   <= next_pair;
-        execute_length <= queue_length[queue_read];
-        execute_source <= queue_source[queue_read];
-        pointer        <= 8'd0;
-        state          <= COMMAND;
+        execute_pair <= next_pair;
+        pointer      <= 8'hFC;
+        state        <= HEADER;
       end
     end
   end
