@@ -202,8 +202,9 @@ module axis_ingress (
 
   // Ready is decided a cycle ahead, and up to three taken beats are not yet
   // in the fill count, so at most one more vector can complete behind it.
-  // The beat after the last beat of a packet is held for a cycle, so that
-  // cfg_alone and cfg_room have seen the packet end before the next beat.
+  // A packet let in by cfg_alone may fill the ring, so the beat after its
+  // last beat is held until cfg_alone has seen the packet end. cfg_room
+  // counts the entries of every beat taken and needs no such hold.
   logic packet_ending;
 
   assign packet_ending = beat_taken && s_axis_tuser[7] && s_axis_tlast;
@@ -212,7 +213,7 @@ module axis_ingress (
     if (rst_q) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && !packet_ending && (cfg_room || cfg_alone);
+      s_axis_tready <= domains_running && (fill <= FILL_LIMIT) && (cfg_room || (cfg_alone && !packet_ending));
     end
   end
 
