@@ -389,9 +389,9 @@ module cfg_parser (
 
   // The oldest entry still needed is the executing packet's read entry, else
   // the header entry of the oldest waiting packet, else that of the packet
-  // being received. Ready is registered in the ingress, and the ingress
-  // holds the beat after a last beat, so after cfg_room falls the parser
-  // still gets up to two beats, which can reach four entries further. A
+  // being received. Ready is registered in the ingress and a taken beat
+  // reaches the parser a cycle later, so up to three beats are not yet in
+  // the count when cfg_room falls, which can reach six entries further. A
   // packet that is alone in the ring always fits (cfg_alone).
   always_comb begin
     if (state == HEADER) begin

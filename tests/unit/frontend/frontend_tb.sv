@@ -11,8 +11,6 @@ module frontend_tb;
 
   localparam int RING_ENTRIES = 64;
   localparam int ROOM_LIMIT   = 59;
-  localparam int WAIT_LIMIT   = 1;
-  localparam int QUEUE_DEPTH  = 3;
   localparam int STORED_BEATS = 33;
   localparam int CYCLE_LIMIT  = 100000;
   localparam int ERROR_LIMIT  = 100;
@@ -737,15 +735,14 @@ module frontend_tb;
   logic [159:0] status_held;
   logic [159:0] status_before_rise;
 
-  // Packet buffer model of section 5.3: entries held by each packet in the
-  // ring, oldest first, the head executing or waiting
+  // Packet buffer model of section 5.3: beats of each packet in the ring,
+  // oldest first, the head executing or waiting
   bit           relay_valid = 1'b0;
   beat_t        relay_beat;
   beat_t        receive_beats [$];
   int           receive_stored = 0;
   bit           cut_packets [int];
-  int           ring_entries [$];
-  int           newest_unused = 0;
+  int           ring_beats [$];
   int           ring_waiting = 0;
   bit           ring_executing = 1'b0;
   bit           room_model = 1'b1;
@@ -755,11 +752,14 @@ module frontend_tb;
   int           ring_total = 0;
   int           most_entries = 0;
   int           most_waiting = 0;
+  int           waiting_samples = 0;
+  bit           entries_free = 1'b0;
+  int           free_low_cycles = 0;
   int           room_low_cycles = 0;
   int           room_falls = 0;
   int           alone_cycles = 0;
   int           ending_holds = 0;
-  int           room_holds = 0;
+  int           room_endings = 0;
   int           segment_room_low = 0;
   int           packets_good = 0;
   int           packets_started = 0;
@@ -781,15 +781,18 @@ module frontend_tb;
   int           status_beats_low = 0;
   int           status_beats_high = 0;
 
-  // A packet of B beats takes 2B entries from an even base, and one of 33
-  // beats all 64. Its beats write 2B - 1 of them, because the header in the
-  // low half of the first beat is not stored.
+  // A packet of B beats takes 2B entries from its header entry, the odd
+  // entry before its even base, and its beats write all of them in order.
+  // At 33 beats the low half of the last beat lands on the header entry
+  // again and the high half is not stored, so the packet counts 66 entries
+  // but spans 65 from its header entry, and 64 from its base once the header
+  // is overwritten.
   function automatic int packet_entries(input int beats);
-    return (beats >= STORED_BEATS) ? RING_ENTRIES : 2 * beats;
+    return 2 * beats;
   endfunction
 
   function automatic int packet_written(input int beats);
-    return (beats >= STORED_BEATS) ? RING_ENTRIES : 2 * beats - 1;
+    return (beats >= STORED_BEATS) ? RING_ENTRIES + 1 : 2 * beats;
   endfunction
 
   task automatic model_sample_beat(input beat_t entry, input bit clear);
@@ -870,8 +873,7 @@ module frontend_tb;
       FRAMING: model_framing_errors++;
       CRC:     model_crc_errors++;
       GOOD: begin
-        ring_entries.push_back(packet_entries(receive_beats.size()));
-        newest_unused = packet_entries(receive_beats.size()) - packet_written(receive_beats.size());
+        ring_beats.push_back(receive_beats.size());
         ring_waiting++;
         ring_total += packet_entries(receive_beats.size());
         packets_good++;
@@ -894,6 +896,7 @@ module frontend_tb;
     int           used;
     int           held;
     int           read;
+    int           oldest_beats;
     cycle++;
     clear  = rst_q || rst_half_q;
     resets = rst_q || rst_half_q || rst_core_q;
@@ -921,6 +924,12 @@ module frontend_tb;
     end
     if (s_axis_tready && !ready_previous && s_axis_tvalid) begin
       ready_first_taken++;
+    end
+    if (!s_axis_tready && entries_free) begin
+      free_low_cycles++;
+    end
+    if (s_axis_tvalid && s_axis_tready && !s_axis_tuser[7] && ring_waiting >= 2) begin
+      waiting_samples++;
     end
     ready_previous = s_axis_tready;
 
@@ -995,30 +1004,38 @@ module frontend_tb;
                      relay_beat.data, relay_beat.keep, relay_beat.last));
     end
 
-    // Packet buffer room. The parser's read pointer marks the entries that
-    // execution has read past, and a packet leaves the ring when its
-    // execution ends. The room rule counts two entries for every beat of
-    // the packet being received, one more than its beats have written.
-    // The entries held run up to the last one written, so the unused entry
-    // that ends the newest packet counts only once another packet follows.
+    // Packet buffer room. The executing packet holds its header entry for
+    // the header cycle, and after it the parser's read pointer marks the
+    // payload entries that execution has read past. A packet leaves the ring
+    // when its execution ends. The room rule counts the header entry and two
+    // entries for every beat of the packet being received, one more than its
+    // beats have written.
     if (ring_executing && u_parser.state == 0) begin
-      void'(ring_entries.pop_front());
+      void'(ring_beats.pop_front());
       ring_executing = 1'b0;
     end
-    read = ring_executing ? int'(u_parser.pointer) / 4 : 0;
-    used = 2 * receive_stored - read;
+    read = (ring_executing && u_parser.state.name() != "HEADER") ? 1 + int'(u_parser.pointer) / 4 : 0;
+    used = 1 + 2 * receive_stored - read;
     held = -read;
-    foreach (ring_entries[index]) begin
-      used += ring_entries[index];
-      held += ring_entries[index];
+    foreach (ring_beats[index]) begin
+      used += packet_entries(ring_beats[index]);
+      held += packet_entries(ring_beats[index]);
     end
+
+    // The entries held run from the oldest one still to be read up to the
+    // last one written. A 33-beat packet that has not started needs no
+    // header entry, because its last beat has overwritten it.
     if (receive_stored > 0) begin
       held += packet_written(receive_stored);
-    end else if (ring_entries.size() > 0) begin
-      held -= newest_unused;
+    end else if (ring_beats.size() > 0) begin
+      held -= packet_entries(ring_beats[$]) - packet_written(ring_beats[$]);
+    end
+    oldest_beats = (ring_beats.size() > 0) ? ring_beats[0] : receive_stored;
+    if (read == 0 && oldest_beats >= STORED_BEATS) begin
+      held--;
     end
     used_now    = used;
-    room_model  = (used <= ROOM_LIMIT) && (ring_waiting <= WAIT_LIMIT);
+    room_model  = used <= ROOM_LIMIT;
     alone_model = !ring_executing && (ring_waiting == 0) && !(relay_valid && relay_beat.last);
     if (cfg_room !== room_model) begin
       fail($sformatf("cfg_room %b with %0d entries taken and %0d packets waiting", cfg_room, used, ring_waiting));
@@ -1029,9 +1046,6 @@ module frontend_tb;
     end
     if (held > RING_ENTRIES) begin
       fail($sformatf("packet buffer holds %0d entries", held));
-    end
-    if (ring_waiting > QUEUE_DEPTH) begin
-      fail($sformatf("%0d packets wait, over the queue of %0d", ring_waiting, QUEUE_DEPTH));
     end
     if (!room_model && u_parser.state.name() == "SEGMENT") begin
       segment_room_low++;
@@ -1064,13 +1078,13 @@ module frontend_tb;
       packets_dropped += ring_waiting;
       receive_beats.delete();
       receive_stored = 0;
-      ring_entries.delete();
+      ring_beats.delete();
       ring_waiting   = 0;
       ring_executing = 1'b0;
     end else begin
       if (u_parser.execute_start) begin
         if (ring_executing) begin
-          void'(ring_entries.pop_front());
+          void'(ring_beats.pop_front());
         end
         if (ring_waiting == 0) begin
           fail("parser started a packet that the model does not hold");
@@ -1100,10 +1114,11 @@ module frontend_tb;
       relay_beat.packet = cfg_queue[0].packet;
     end
 
-    // A packet alone in the ring may finish without room. The beat after
-    // the last beat of any packet is held for a cycle.
+    // A packet alone in the ring may finish without room, and then the beat
+    // after its last beat is held for a cycle. With room nothing is held.
     ending         = s_axis_tvalid && s_axis_tready && s_axis_tuser[7] && s_axis_tlast;
-    ready_expected = !resets && fill <= 6 && !ending && (room_model || alone_model);
+    ready_expected = !resets && fill <= 6 && (room_model || (alone_model && !ending));
+    entries_free   = !resets && fill <= 6 && used <= ROOM_LIMIT;
     if (!resets && fill <= 6 && !room_model && alone_model) begin
       if (ending) begin
         ending_holds++;
@@ -1112,7 +1127,7 @@ module frontend_tb;
       end
     end
     if (!resets && fill <= 6 && room_model && ending) begin
-      room_holds++;
+      room_endings++;
     end
 
     // Command effects
@@ -1329,7 +1344,7 @@ module frontend_tb;
     do begin
       @(negedge q_clk);
     end while (cfg_queue.size() > 0 || offer_cfg && offering || relay_valid || receive_beats.size() > 0 ||
-               ring_entries.size() > 0 || u_parser.state != 0 || coef_write ||
+               ring_beats.size() > 0 || u_parser.state != 0 || coef_write ||
                status_toggle || status_taken_toggle || bank_request || bank_done);
     wait_cycles(4);
   endtask
@@ -1338,13 +1353,6 @@ module frontend_tb;
     do begin
       @(negedge q_clk);
     end while (sample_queue.size() > 0 || offering);
-    wait_cycles(4);
-  endtask
-
-  task automatic wait_config_left(input int beats);
-    do begin
-      @(negedge q_clk);
-    end while (cfg_queue.size() > beats);
     wait_cycles(4);
   endtask
 
@@ -1441,6 +1449,8 @@ module frontend_tb;
     int         alone_before;
     int         holds_before;
     int         status_before;
+    int         lows_before;
+    int         samples_before;
 
     // Check value of the CRC model
     check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
@@ -1594,7 +1604,7 @@ module frontend_tb;
         payload      = coefs_command(1, $urandom_range(255), 31);
         queue_vectors(20);
       end
-      if (ring_entries.size() != 0 || receive_beats.size() != 0) begin
+      if (ring_beats.size() != 0 || receive_beats.size() != 0) begin
         fail("ring not empty before the maximum packet");
       end
       send_packet(SLICE, payload, CLEAN);
@@ -1608,9 +1618,12 @@ module frontend_tb;
     end
     idle_percent = 0;
 
-    // Short packets right behind a packet of 62 weight words (33 beats)
+    // Short packets right behind a packet of 62 weight words (33 beats). The
+    // six good ones of a round all wait while it executes, and the next
+    // maximum packet behind them stops ready on entries alone.
     test_name    = "short packets behind a maximum packet";
     most_waiting = 0;
+    lows_before  = free_low_cycles;
     for (int round = 0; round < 3; round++) begin
       send_packet(SLICE, weights_command($urandom_range(1023), 62), CLEAN);
       send_packet(SLICE, weights_command($urandom_range(1023), 1), CLEAN);
@@ -1624,8 +1637,41 @@ module frontend_tb;
     wait_config_idle();
     send_packet(SLICE, status_command, CLEAN);
     wait_config_idle();
-    if (most_waiting < WAIT_LIMIT + 1) begin
-      fail($sformatf("at most %0d short packets waited behind a maximum packet", most_waiting));
+    if (most_waiting < 6) begin
+      fail($sformatf("at most %0d of 6 short packets waited behind a maximum packet", most_waiting));
+    end
+    if (free_low_cycles != lows_before) begin
+      fail($sformatf("s_axis_tready low in %0d cycles with ring entries free behind a maximum packet",
+                     free_low_cycles - lows_before));
+    end
+
+    // Samples go on while packets wait behind a maximum packet: a bank
+    // command and a status request, then two weights packets of one word
+    test_name = "samples with packets waiting";
+    for (int round = 0; round < 2; round++) begin
+      queue_vectors(60);
+      most_waiting   = 0;
+      lows_before    = free_low_cycles;
+      samples_before = waiting_samples;
+      send_packet(SLICE, weights_command($urandom_range(1023), 62), CLEAN);
+      if (round == 0) begin
+        send_packet(SLICE, bank_swap_3, CLEAN);
+        send_packet(SLICE, status_command, CLEAN);
+      end else begin
+        send_packet(SLICE, weights_command($urandom_range(1023), 1), CLEAN);
+        send_packet(SLICE, weights_command($urandom_range(1023), 1), CLEAN);
+      end
+      wait_config_idle();
+      wait_samples_idle();
+      if (most_waiting < 2) begin
+        fail($sformatf("%0d packets waited behind the maximum packet (round %0d)", most_waiting, round));
+      end
+      if (waiting_samples - samples_before < 8) begin
+        fail($sformatf("%0d sample beats taken while two packets waited (round %0d)", waiting_samples - samples_before, round));
+      end
+      if (free_low_cycles != lows_before) begin
+        fail($sformatf("s_axis_tready low in %0d cycles with ring entries free (round %0d)", free_low_cycles - lows_before, round));
+      end
     end
 
     // A status command executes while configuration beats arrive in every
@@ -1654,8 +1700,9 @@ module frontend_tb;
     wait_config_idle();
     idle_percent = 0;
 
-    // Buffer full behind a bank command that waits, samples alongside:
-    // first by packets of one beat, then by entries
+    // Buffer full behind a bank command that waits, samples alongside. The
+    // packets of one beat in the first round are all stored, and in both
+    // rounds the weights packets behind them run the ring out of entries.
     test_name = "buffer full behind a bank command";
     for (int round = 0; round < 2; round++) begin
       queue_vectors(60);
@@ -1671,8 +1718,8 @@ module frontend_tb;
       if (room_falls == falls_before || cfg_room || s_axis_tready) begin
         fail($sformatf("buffer not full behind the bank command (round %0d)", round));
       end
-      if (round == 0 && ring_waiting <= WAIT_LIMIT) begin
-        fail($sformatf("%0d packets wait behind the bank command", ring_waiting));
+      if (round == 0 && (ring_waiting != 12 || used_now <= ROOM_LIMIT)) begin
+        fail($sformatf("%0d of 12 packets of one beat wait behind the bank command with %0d entries taken", ring_waiting, used_now));
       end
       if (round == 1 && (most_entries <= ROOM_LIMIT || used_now <= ROOM_LIMIT)) begin
         fail($sformatf("entries not filled behind the bank command: %0d, at most %0d", used_now, most_entries));
@@ -1698,21 +1745,20 @@ module frontend_tb;
     send_packet(SLICE, status_command, CLEAN);
     wait_config_idle();
 
-    // rst_q drops the packets that wait behind a bank command. A packet of
-    // one beat is still taken after cfg_room falls, so the queue is full,
-    // and the packet of one beat behind it waits at the ingress until the
-    // reset has cleared the queue.
+    // rst_q drops the packets that wait behind a bank command. Packets of
+    // one beat fill the entries that the others leave, and those that find
+    // the ring full wait at the ingress until the reset has cleared it.
     test_name = "rst_q with packets waiting";
     bank_hold = 1'b1;
     send_packet(SLICE, bank_swap_3, CLEAN);
     send_packet(SLICE, concat(concat(weights_command(10'h2A0, 20), coefs_command(1, 8'h40, 4)), segment_5), CLEAN);
     send_packet(SLICE, concat(bank_set_9, weights_command(10'h2C0, 2)), CLEAN);
     send_packet(SLICE, status_command, CLEAN);
-    send_packet(SLICE, '{}, CLEAN);
-    wait_config_left(1);
-    if (ring_waiting != QUEUE_DEPTH || !bank_request || cfg_queue.size() != 1 || s_axis_tready) begin
-      fail($sformatf("%0d packets wait behind the bank command before rst_q, %0d beats left to send, s_axis_tready %b",
-                     ring_waiting, cfg_queue.size(), s_axis_tready));
+    repeat (12) send_packet(SLICE, '{}, CLEAN);
+    wait_cycles(150);
+    if (ring_waiting < 4 || used_now <= ROOM_LIMIT || !bank_request || cfg_queue.size() == 0 || s_axis_tready) begin
+      fail($sformatf("%0d packets wait behind the bank command before rst_q with %0d entries taken, %0d beats left to send, s_axis_tready %b",
+                     ring_waiting, used_now, cfg_queue.size(), s_axis_tready));
     end
     effects_before = weights_seen + coefs_seen + segments_seen + status_packets + bank_applied;
     pulse_reset(0);
@@ -1816,9 +1862,9 @@ module frontend_tb;
                      weight_expected.size(), coef_expected.size(), segment_expected.size(), bank_expected.size(),
                      status_expected.size()));
     end
-    if (ring_entries.size() != 0 || receive_beats.size() != 0 || packets_started + packets_dropped != packets_good) begin
+    if (ring_beats.size() != 0 || receive_beats.size() != 0 || packets_started + packets_dropped != packets_good) begin
       fail($sformatf("%0d good packets, %0d started, %0d dropped by rst_q, %0d still held", packets_good, packets_started,
-                     packets_dropped, ring_entries.size()));
+                     packets_dropped, ring_beats.size()));
     end
     if (u_parser.crc_errors != 16'(model_crc_errors) || u_parser.framing_errors != 16'(model_framing_errors) ||
         u_parser.command_errors != 16'(model_command_errors)) begin
@@ -1831,8 +1877,8 @@ module frontend_tb;
              packets_sent, weights_seen, coefs_seen, bank_applied, status_packets, ready_first_taken);
     $display("frontend: ring turned %0d times, room low %0d times for %0d cycles, %0d of them behind a segment command",
              ring_total / RING_ENTRIES, room_falls, room_low_cycles, segment_room_low);
-    $display("frontend: %0d beats taken on cfg_alone, %0d held after a last beat alone and %0d with room, status CRC held by %0d and %0d beats, %0d cycles",
-             alone_cycles, ending_holds, room_holds, status_beats_low, status_beats_high, cycle);
+    $display("frontend: %0d beats taken on cfg_alone, %0d held after a last beat alone and %0d not held with room, status CRC held by %0d and %0d beats, %0d cycles",
+             alone_cycles, ending_holds, room_endings, status_beats_low, status_beats_high, cycle);
     if (errors == 0) begin
       $display("frontend: PASS");
     end else begin
