@@ -215,25 +215,40 @@ packet buffer can take a beat. With ``m_axis_tready`` held low, the egress
 stops reserving room, vectors stay in the FIFOs, and ``s_axis_tready`` falls.
 No sample is lost.
 
-The packet buffer holds 256 bytes in 64 entries of four bytes, in a ring. A
-packet of B beats takes 2B entries (64 for 33 beats) from its first beat
-until its execution has read past them, so packets are received while earlier
-ones wait or execute. The buffer cannot take a beat while the entries taken,
-counting two for each beat of the packet being received, exceed 59, or while
-two or more packets wait to execute. A packet alone in the buffer always
-fits. The cycle after the last beat of a packet takes no beat. A packet of
-more than 33 beats is a framing error, and its beats after the 33rd are not
-stored.
+The packet buffer holds 256 bytes in 64 entries of four bytes, in a ring.
+Each beat of a packet fills two entries, the first beat's with the source
+address and the length, so a packet of B beats takes 2B entries, 64 at most.
+A packet holds its entries from its first beat until its execution has read
+past them, so packets are received while earlier ones wait or execute, and
+any number of packets can wait. The buffer takes a beat while twice the beats
+that it holds, less the entries that execution has read (the header entry
+included), come to 58 or less. The beats held are those of the packet being
+received, of each waiting packet and of the executing one. When the buffer
+holds no other packet and nothing executes, it takes a beat whatever the
+count, except in the cycle after a last beat, so a packet alone in the buffer
+always fits. A packet of more than 33 beats is a framing error, and its beats
+after the 33rd are not stored.
 ``s_axis_tready`` is low for sample beats too while the buffer cannot take a
-beat. Execution frees the entries of a weights or coefficients command at one
-a ``clk_q`` cycle. Each command takes one cycle more, a status command three
-(more while configuration beats arrive, section 10.2), and each packet two. A segment command also waits for a running evaluation
-(at most 300 ``clk_q`` cycles, section 8.3), a coefficient word waits while
-the engine reads, and a bank command waits for its precoding boundary
-(section 9.3). A source that sends configuration beats only in the four spare
-beats of each frame delivers one entry a ``clk_q`` cycle, as fast as weights
-and coefficients execute, so it meets the limits only behind those waits or
-behind short packets that arrive while two others wait.
+beat.
+
+Execution frees the entries of a weights or coefficients command at one a
+``clk_q`` cycle. Each command takes one cycle more, a status command three
+(more while configuration beats arrive, section 10.2), and each packet three,
+so a weights packet of W words executes in W + 4 cycles and a coefficients
+packet of C words in 2C + 4. A segment command also waits for a running
+evaluation (at most 300 ``clk_q`` cycles, section 8.3), a coefficient word
+waits while the engine reads, and a bank command waits for its precoding
+boundary (section 9.3).
+
+The buffer takes a stream of packets as fast as they execute. Behind a packet
+of more than 28 beats, the next packet's beats are taken only as execution
+reads entries, so a stream of packets of B beats, B above 28, goes no faster
+than 2B beats in 4B - 56 cycles. With two units and samples offered at the
+full rate, a vector is taken in every frame while configuration beats come at
+up to 3.2 a frame (0.4 a ``clk_q`` cycle), in weights and coefficients packets
+of any length. Packets of 28 beats or fewer that execute in at most 2B cycles
+(coefficients of 1 to 26 words, weights of an even number of words up to 52)
+can use all four spare beats of each frame.
 
 6 Configuration packets
 =======================
