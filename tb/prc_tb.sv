@@ -125,6 +125,10 @@ module prc_bench #(
   // packet, whatever the egress rate
   localparam int STATUS_WAIT_VECTORS = 6;
 
+  // The parser sees a status packet's last beat offered up to two clk_q
+  // cycles late, and a request that executes until then merges into it
+  localparam int STATUS_SEEN_DELAY = 8;
+
   // A command has taken effect within SETTLE_BOUND of its packet's last beat,
   // which covers one engine evaluation or precoding boundary ahead of it. A
   // swap whose packet ended within SWAP_DROP_BOUND before rst_core_n is
@@ -134,6 +138,13 @@ module prc_bench #(
 
   // Passes of status requests against rst_core_n, two core cycles apart
   localparam int CORE_RESET_PASSES = 32;
+
+  // Configuration beats in ten frames that a stream of weights or
+  // coefficients packets of any length may take without a skipped frame. A
+  // paced source gains its pace in credit each clk_q cycle and spends the
+  // clk_q cycles of ten frames on a beat.
+  localparam int CONFIG_PACE      = 32;
+  localparam int CONFIG_BEAT_COST = 10 * FRAME / 4;
 
   typedef bit [31:0] words_t [$];
   typedef bytes_t    payloads_t [$];
@@ -211,7 +222,8 @@ module prc_bench #(
     bit          segment_known;
     bit          shadow_written;
     bit          written_open;
-    bit          optional;
+    bit          droppable;
+    int          earliest;
   endclass
 
   class reset_window;
@@ -272,6 +284,8 @@ module prc_bench #(
   int    pace_cycles;
   int    pace_count;
   int    sample_credit;
+  int    config_pace;
+  int    config_credit;
   int    gap_percent;
   bit    source_hold;
   bit    sample_hold;
@@ -332,11 +346,20 @@ module prc_bench #(
   int            cut_release_edge;
   int            matched_vectors;
   int            output_edges [$];
-  status_request requests [$];
   int            status_packets;
   byte unsigned  status_flags;
   int            status_skipped;
   int            saturated [8][4];
+
+  // Status requests in stream order, from the first that some reading
+  // leaves unanswered. Each reading is a count of requests answered or
+  // dropped so far that agrees with every status packet seen.
+  status_request requests [$];
+  int            request_base;
+  int            answered [$];
+  int            last_beat_offer_edge;
+  int            merge_deadline;
+  int            execute_free;
 
   // Resets
   reset_window windows [$];
@@ -671,6 +694,14 @@ module prc_bench #(
         sample_credit += 4;
       end
     end
+
+    // Configuration credit, at most two beats
+    if (config_pace > 0) begin
+      config_credit += config_pace;
+      if (config_credit > 2 * CONFIG_BEAT_COST) begin
+        config_credit = 2 * CONFIG_BEAT_COST;
+      end
+    end
     if (offering) begin
       return;
     end
@@ -679,7 +710,8 @@ module prc_bench #(
       generate_vector();
     end
     sample_ready = sample_queue.size() > 0 && !sample_hold && (!source_paced || sample_credit > 0);
-    config_ready = config_queue.size() > 0 && !config_hold;
+    config_ready = config_queue.size() > 0 && !config_hold
+                   && (config_pace == 0 || config_credit >= CONFIG_BEAT_COST);
     if (source_hold || (gap_percent > 0 && $urandom_range(99, 0) < gap_percent)
         || !(sample_ready || config_ready)) begin
       s_axis_tvalid = 1'b0;
@@ -703,6 +735,9 @@ module prc_bench #(
       end
     end else begin
       offered = config_queue.pop_front();
+      if (config_pace > 0) begin
+        config_credit -= CONFIG_BEAT_COST;
+      end
     end
     offering       = 1'b1;
     offered_config = !take_sample;
@@ -752,13 +787,27 @@ module prc_bench #(
     status_request request;
     bytes_t        payload;
     byte unsigned  source;
+    int            command_edge;
+    int            next_edge;
+    int            entries;
     source  = framer.bytes[2];
     payload = framer.payload();
     framer.clear();
     if (parse_commands(payload, commands)) begin
       command_edges.push_back(edge_index);
     end
+
+    // Earliest execution of each command. Packets execute one at a time in
+    // stream order, each for at least three clk_q cycles of its own and one
+    // more for each command and each entry that a command reads.
+    next_edge = edge_index > execute_free ? edge_index : execute_free;
     foreach (commands[index]) begin
+      entries = commands[index].words.size();
+      if (commands[index].kind == COMMAND_COEFFICIENTS) begin
+        entries = 2 * entries;
+      end
+      command_edge = next_edge;
+      next_edge    = next_edge + 4 * (1 + entries);
       if (commands[index].kind == COMMAND_STATUS) begin
         request = new;
         request.edge_index     = edge_index;
@@ -769,8 +818,12 @@ module prc_bench #(
         request.segment_known  = stream_segment_known;
         request.shadow_written = stream_written;
         request.written_open   = stream_written_open;
-        request.optional       = 1'b0;
+        request.droppable      = 1'b0;
+        request.earliest       = command_edge;
         requests.push_back(request);
+        if (command_edge <= merge_deadline) begin
+          merge_late(request_base + requests.size() - 1);
+        end
         continue;
       end
       change = new;
@@ -816,6 +869,7 @@ module prc_bench #(
       endcase
       changes.push_back(change);
     end
+    execute_free = next_edge + 12;
   endfunction
 
   // ============================================================================
@@ -832,6 +886,9 @@ module prc_bench #(
     end
     if (snap_m_user[3] && status_bytes.size() == 0 && status_offer_edge < 0) begin
       status_offer_edge = edge_index;
+    end
+    if (snap_m_user[3] && snap_m_last && last_beat_offer_edge < 0) begin
+      last_beat_offer_edge = edge_index;
     end
   endfunction
 
@@ -873,7 +930,8 @@ module prc_bench #(
       if (snap_m_last || status_bytes.size() == 20) begin
         check_status(edge_index);
         status_bytes.delete();
-        status_offer_edge = -1;
+        status_offer_edge    = -1;
+        last_beat_offer_edge = -1;
       end
       return;
     end
@@ -882,7 +940,8 @@ module prc_bench #(
     if (status_bytes.size() > 0) begin
       fail("sample beat inside a status packet");
       status_bytes.delete();
-      status_offer_edge = -1;
+      status_offer_edge    = -1;
+      last_beat_offer_edge = -1;
     end
     feed = snap_m_user[2:0];
     if (feed != out_beats_i.size()) begin
@@ -1208,26 +1267,24 @@ module prc_bench #(
     return result;
   endfunction
 
+  // Requests execute in stream order, and each status packet answers a run
+  // of them: the first made it and the rest merged into it. Requests that
+  // wait in the packet buffer behind others execute at times the bench does
+  // not know, so every count of answered requests that the packets seen so
+  // far allow is kept as a reading, and each packet must extend one of them.
   function automatic void check_status(int done_edge);
-    status_request group [$];
     bytes_t        covered;
+    status_request request;
+    bit            reached [int];
     int            offer;
-    int            clear;
-    int            value;
-    int            low [6];
-    int            high [6];
-    bit            found;
-    bit            answered_before;
-    string         names [6];
-    names = '{"CRC errors", "framing errors", "command errors", "vector errors", "skipped frames",
-              "resync frames"};
+    int            last_offer;
+    int            must;
+    int            may;
+    int            first;
+    int            maker_edge;
     status_packets++;
-    offer = status_offer_edge >= 0 ? status_offer_edge : done_edge;
-    if (requests.size() > 0) begin
-      $display("BENCH INFO [%s] status packet for the request of core edge %0d offered at %0d: counters %0d %0d %0d %0d %0d %0d, flags %h",
-               test_name, requests[0].edge_index, offer, status_bytes[4], status_bytes[6], status_bytes[8],
-               status_bytes[10], status_bytes[12] | (status_bytes[13] << 8), status_bytes[14], status_bytes[16]);
-    end
+    offer      = status_offer_edge >= 0 ? status_offer_edge : done_edge;
+    last_offer = last_beat_offer_edge >= 0 ? last_beat_offer_edge : done_edge;
 
     // Frame
     if (status_bytes[0] != START_FLAG || status_bytes[2] != ADDRESS || status_bytes[3] != STATUS_PAYLOAD
@@ -1241,87 +1298,160 @@ module prc_bench #(
     if (crc16(covered) != {status_bytes[17], status_bytes[18]}) begin
       fail("status packet CRC does not match");
     end
-
-    // Requests answered by this packet. Requests close to the offer may be
-    // merged into it or wait for the next packet, so they stay queued as
-    // optional. While every request ahead of them may have been answered by
-    // an earlier packet, the first of them may be the one that made this
-    // packet.
-    if (requests.size() == 0) begin
-      fail("status packet without a request");
-      return;
-    end
-    group.push_back(requests.pop_front());
-    while (requests.size() > 0 && requests[0].edge_index < offer
-           && (requests[0].edge_index + MERGE_BOUND < offer || requests[0].optional)) begin
-      group.push_back(requests.pop_front());
-    end
-    answered_before = 1'b1;
-    foreach (group[index]) begin
-      answered_before = answered_before && group[index].optional;
-    end
-    foreach (requests[index]) begin
-      if (requests[index].edge_index < offer) begin
-        if (answered_before) begin
-          group.push_back(requests[index]);
-          answered_before = 1'b0;
-        end
-        requests[index].optional = 1'b1;
-      end
-    end
-
-    // Counter ranges over the time the request may have executed
-    clear = last_clear(group[0].edge_index);
-    low[COUNT_CRC]     = count_between(crc_edges, clear, group[0].edge_index);
-    high[COUNT_CRC]    = count_between(crc_edges, clear, offer);
-    low[COUNT_FRAMING] = count_between(framing_edges, clear, group[0].edge_index);
-    high[COUNT_FRAMING] = count_between(framing_edges, clear, offer);
-    low[COUNT_COMMAND] = count_between(command_edges, clear, group[0].edge_index);
-    high[COUNT_COMMAND] = count_between(command_edges, clear, offer);
-    low[COUNT_VECTOR]  = count_between(vector_edges, clear, group[0].edge_index);
-    high[COUNT_VECTOR] = count_between(vector_edges, clear, offer);
-    low[COUNT_RESYNC]  = count_between(resync_edges, clear, group[0].edge_index);
-    high[COUNT_RESYNC] = count_between(resync_edges, clear, offer);
-    low[COUNT_SKIPPED] = count_between(frame_edges, clear, group[0].edge_index)
-                       - count_inputs(clear, offer) - high[COUNT_RESYNC] - 2;
-    high[COUNT_SKIPPED] = count_between(frame_edges, clear, offer)
-                        - count_between(output_edges, clear, group[0].edge_index) + 2;
-    if (low[COUNT_SKIPPED] < 0) begin
-      low[COUNT_SKIPPED] = 0;
-    end
-    for (int counter = 0; counter < 6; counter++) begin
-      value = status_bytes[4 + 2 * counter] | (status_bytes[5 + 2 * counter] << 8);
-      if (value < low[counter] || value > high[counter]) begin
-        fail($sformatf("status %s %0d, expected %0d to %0d", names[counter], value, low[counter],
-                       high[counter]));
-      end
-    end
-
-    // Destination and flags of the request that made the packet. Merged
-    // requests get its sample, so only a request that may have been dropped
-    // or answered earlier can stand before it.
     status_flags   = status_bytes[16];
     status_skipped = status_bytes[12] | (status_bytes[13] << 8);
     if (status_bytes[16][3]) begin
       fail($sformatf("status flags %h have bit 3 set", status_bytes[16]));
     end
-    found = 1'b0;
-    foreach (group[index]) begin
-      if (status_bytes[1] == group[index].source && status_bytes[16][1] == group[index].armed
-          && banks_match(group[index], status_bytes[16], offer)
-          && (!group[index].segment_known || status_bytes[16][7:4] == group[index].segment[3:0])) begin
-        found = 1'b1;
+
+    // A request executes within MERGE_BOUND of its earliest edge. Those that
+    // executed before the last beat was offered have merged, and those that
+    // may have executed before the parser saw it may have.
+    must = request_base;
+    may  = request_base;
+    foreach (requests[index]) begin
+      if (requests[index].earliest + MERGE_BOUND < last_offer) begin
+        must = request_base + index + 1;
       end
-      if (!group[index].optional) begin
-        break;
+      if (requests[index].earliest <= last_offer + STATUS_SEEN_DELAY) begin
+        may = request_base + index + 1;
       end
     end
-    if (!found) begin
-      fail($sformatf("status destination %h flags %h, expected destination %h bank %0d armed %0d shadow written %s segment %0d%s",
-                     status_bytes[1], status_bytes[16], group[0].source, group[0].active_bank,
-                     group[0].armed, written_text(group[0].shadow_written, group[0].written_open),
-                     group[0].segment, banks_after(group[0], offer)));
+
+    // The request that made the packet executed before it was offered, and
+    // only requests that a reset may have dropped can stand before it.
+    // Readings are tried from the highest, and its maker is reported.
+    first      = -1;
+    maker_edge = -1;
+    for (int reading = answered.size() - 1; reading >= 0; reading--) begin
+      for (int maker = answered[reading]; maker < request_base + requests.size(); maker++) begin
+        request = requests[maker - request_base];
+        if (request.earliest >= offer) begin
+          break;
+        end
+        if (first < 0) begin
+          first = maker;
+        end
+        if (status_fits(request, offer, 1'b0)) begin
+          if (maker_edge < 0) begin
+            maker_edge = request.edge_index;
+          end
+          for (int count = maker + 1 > must ? maker + 1 : must; count <= may; count++) begin
+            reached[count] = 1'b1;
+          end
+        end
+        if (!request.droppable) begin
+          break;
+        end
+      end
     end
+
+    // With no reading left, report against the first request that could
+    // have made the packet and go on as if it had
+    if (reached.num() == 0) begin
+      if (first < 0) begin
+        fail("status packet without a request");
+        return;
+      end
+      request = requests[first - request_base];
+      void'(status_fits(request, offer, 1'b1));
+      maker_edge = request.edge_index;
+      for (int count = first + 1 > must ? first + 1 : must; count <= may; count++) begin
+        reached[count] = 1'b1;
+      end
+    end
+    answered.delete();
+    foreach (reached[count]) begin
+      answered.push_back(count);
+    end
+    while (request_base < answered[0]) begin
+      void'(requests.pop_front());
+      request_base++;
+    end
+    merge_deadline = last_offer + STATUS_SEEN_DELAY;
+    $display("BENCH INFO [%s] status packet for the request of core edge %0d offered at %0d: counters %0d %0d %0d %0d %0d %0d, flags %h, %0d to %0d requests answered",
+             test_name, maker_edge, offer, status_bytes[4], status_bytes[6], status_bytes[8],
+             status_bytes[10], status_skipped, status_bytes[14], status_bytes[16], answered[0],
+             answered[answered.size() - 1]);
+  endfunction
+
+  // A request taken before the parser saw the last packet's end may have
+  // merged into it, where every request between it and a reading was dropped
+  function automatic void merge_late(int index);
+    bit reached [int];
+    foreach (answered[reading]) begin
+      reached[answered[reading]] = 1'b1;
+      if (dropped_between(answered[reading], index)) begin
+        reached[index + 1] = 1'b1;
+      end
+    end
+    answered.delete();
+    foreach (reached[count]) begin
+      answered.push_back(count);
+    end
+  endfunction
+
+  function automatic bit dropped_between(int low, int high);
+    for (int index = low; index < high; index++) begin
+      if (!requests[index - request_base].droppable) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Counters over the time the request may have executed, destination and flags
+  function automatic bit status_fits(status_request request, int offer, bit report);
+    int    clear;
+    int    value;
+    int    low [6];
+    int    high [6];
+    bit    fits;
+    string names [6];
+    names = '{"CRC errors", "framing errors", "command errors", "vector errors", "skipped frames",
+              "resync frames"};
+    clear = last_clear(request.edge_index);
+    low[COUNT_CRC]      = count_between(crc_edges, clear, request.edge_index);
+    high[COUNT_CRC]     = count_between(crc_edges, clear, offer);
+    low[COUNT_FRAMING]  = count_between(framing_edges, clear, request.edge_index);
+    high[COUNT_FRAMING] = count_between(framing_edges, clear, offer);
+    low[COUNT_COMMAND]  = count_between(command_edges, clear, request.edge_index);
+    high[COUNT_COMMAND] = count_between(command_edges, clear, offer);
+    low[COUNT_VECTOR]   = count_between(vector_edges, clear, request.edge_index);
+    high[COUNT_VECTOR]  = count_between(vector_edges, clear, offer);
+    low[COUNT_RESYNC]   = count_between(resync_edges, clear, request.edge_index);
+    high[COUNT_RESYNC]  = count_between(resync_edges, clear, offer);
+    low[COUNT_SKIPPED]  = count_between(frame_edges, clear, request.edge_index)
+                        - count_inputs(clear, offer) - high[COUNT_RESYNC] - 2;
+    high[COUNT_SKIPPED] = count_between(frame_edges, clear, offer)
+                        - count_between(output_edges, clear, request.edge_index) + 2;
+    if (low[COUNT_SKIPPED] < 0) begin
+      low[COUNT_SKIPPED] = 0;
+    end
+    fits = 1'b1;
+    for (int counter = 0; counter < 6; counter++) begin
+      value = status_bytes[4 + 2 * counter] | (status_bytes[5 + 2 * counter] << 8);
+      if (value < low[counter] || value > high[counter]) begin
+        fits = 1'b0;
+        if (report) begin
+          fail($sformatf("status %s %0d, expected %0d to %0d", names[counter], value, low[counter],
+                         high[counter]));
+        end
+      end
+    end
+
+    if (status_bytes[1] != request.source || status_bytes[16][1] != request.armed
+        || !banks_match(request, status_bytes[16], offer)
+        || (request.segment_known && status_bytes[16][7:4] != request.segment[3:0])) begin
+      fits = 1'b0;
+      if (report) begin
+        fail($sformatf("status destination %h flags %h, expected destination %h bank %0d armed %0d shadow written %s segment %0d%s",
+                       status_bytes[1], status_bytes[16], request.source, request.active_bank,
+                       request.armed, written_text(request.shadow_written, request.written_open),
+                       request.segment, banks_after(request, offer)));
+      end
+    end
+    return fits;
   endfunction
 
   // Bits 0 and 2 come from one sample. Where rst_core_n may have changed the
@@ -1716,7 +1846,7 @@ module prc_bench #(
     end
     if (q || half) begin
       foreach (requests[index]) begin
-        requests[index].optional = 1'b1;
+        requests[index].droppable = 1'b1;
       end
     end
     $display("BENCH INFO [%s] reset q %0d half %0d core %0d asserted for core edges %0d to %0d",
@@ -1736,6 +1866,7 @@ module prc_bench #(
       framer.clear();
       assembler.clear();
       clear_edges.push_back(window.release_edge);
+      execute_free         = -NEVER;
       stream_armed         = 1'b0;
       stream_segment_known = 1'b0;
       stream_written       = 1'b0;
@@ -1748,8 +1879,10 @@ module prc_bench #(
     end
     if (half) begin
       assembler.clear();
-      half_release_edge = window.release_edge;
-      cut_release_edge  = window.release_edge;
+      half_release_edge    = window.release_edge;
+      cut_release_edge     = window.release_edge;
+      status_offer_edge    = -1;
+      last_beat_offer_edge = -1;
     end
     if (core) begin
       stream_bank = 1'b0;
@@ -1806,7 +1939,7 @@ module prc_bench #(
       @(cycle_done);
       limit++;
       if (matched_vectors == last_count && status_bytes.size() == 0 && out_beats_i.size() == 0
-          && requests.size() == 0) begin
+          && !request_open()) begin
         quiet++;
       end else begin
         quiet = 0;
@@ -1835,7 +1968,7 @@ module prc_bench #(
                      matched_vectors));
     end
     foreach (requests[index]) begin
-      if (!requests[index].optional) begin
+      if (request_base + index >= answered[answered.size() - 1] && !requests[index].droppable) begin
         fail($sformatf("status request of core edge %0d never answered", requests[index].edge_index));
       end
     end
@@ -2152,6 +2285,7 @@ module prc_bench #(
     wait_config_sent();
     frames(40);
     long_packet_cases();
+    rate_cases();
 
     // Make bank 0 active and walk the sets written above
     send(bank_payload(1'b1, 2));
@@ -2166,9 +2300,10 @@ module prc_bench #(
     finish_run(300 * length_scale / 4);
   endtask
 
+  // A request that no reading has answered, unless a reset may have dropped it
   function automatic bit request_open();
     foreach (requests[index]) begin
-      if (!requests[index].optional) begin
+      if (request_base + index >= answered[answered.size() - 1] && !requests[index].droppable) begin
         return 1'b1;
       end
     end
@@ -2250,6 +2385,43 @@ module prc_bench #(
     long_packet_case("weights, swap and status request in a row", '{weights[0], swap, status}, 1'b0);
     send(swap);
     long_packet_case("weights and two one-word packets in a row", '{weights[1], single[0], single[1]}, 1'b0);
+    full_rate();
+  endtask
+
+  // A stream of one packet repeated, with configuration beats paced at pace
+  // beats in ten frames, or at every spare beat where pace is 0
+  task automatic rate_case(string name, bytes_t payload, int count, int pace);
+    payloads_t payloads;
+    repeat (count) begin
+      payloads.push_back(payload);
+    end
+    config_pace   = pace;
+    config_credit = 0;
+    long_packet_case(name, payloads, 1'b0);
+    config_pace = 0;
+  endtask
+
+  // Streams of about 200 frames at the rates that take a vector in every
+  // frame: paced at CONFIG_PACE in packets of any length, and at every spare
+  // beat in packets of 28 beats that execute in two cycles a beat. They
+  // write the same set and table as the long packets.
+  task automatic rate_cases();
+    bit [63:0] words [$];
+    for (int index = 0; index < 31; index++) begin
+      words.push_back({$urandom, $urandom});
+    end
+
+    source_paced    = 1'b0;
+    vectors_to_send = vectors_to_send + 1300;
+    rate_case("weights of 62 words at the configuration pace", weight_payload(448, random_words(62, 4000)),
+              20, CONFIG_PACE);
+    rate_case("one-word weights at the configuration pace", weight_payload(510, random_words(1, 4000)),
+              320, CONFIG_PACE);
+    rate_case("coefficients of 31 words at the configuration pace", coefficient_payload(1, 8'hC0, words),
+              20, CONFIG_PACE);
+    rate_case("weights of 52 words at every spare beat", weight_payload(448, random_words(52, 4000)), 28, 0);
+    rate_case("coefficients of 26 words at every spare beat", coefficient_payload(1, 8'hC0, words[0:25]),
+              28, 0);
     full_rate();
   endtask
 
@@ -3089,6 +3261,8 @@ module prc_bench #(
     pace_cycles          = FRAME / 4;
     pace_count           = 0;
     sample_credit        = 0;
+    config_pace          = 0;
+    config_credit        = 0;
     gap_percent          = 0;
     source_hold          = 1'b0;
     sample_hold          = 1'b0;
@@ -3122,6 +3296,11 @@ module prc_bench #(
     status_skipped       = 0;
     out_first_edge       = 0;
     status_offer_edge    = -1;
+    last_beat_offer_edge = -1;
+    request_base         = 0;
+    answered             = '{0};
+    merge_deadline       = -NEVER;
+    execute_free         = -NEVER;
     vector_offer_edge    = -1;
     cut_assert_edge      = -1;
     cut_release_edge     = NEVER;
