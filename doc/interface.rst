@@ -233,22 +233,24 @@ beat.
 
 Execution frees the entries of a weights or coefficients command at one a
 ``clk_q`` cycle. Each command takes one cycle more, a status command three
-(more while configuration beats arrive, section 10.2), and each packet three,
-so a weights packet of W words executes in W + 4 cycles and a coefficients
-packet of C words in 2C + 4. A segment command also waits for a running
-evaluation (at most 300 ``clk_q`` cycles, section 8.3), a coefficient word
-waits while the engine reads, and a bank command waits for its precoding
-boundary (section 9.3).
+(more while configuration beats arrive, section 10.2, and one when it joins a
+waiting status packet), and each packet three, so a weights packet of W words
+executes in W + 4 cycles and a coefficients packet of C words in 2C + 4. A
+segment command also waits for a running evaluation (at most 300 ``clk_q``
+cycles, section 8.3), a coefficient word waits while the engine reads, and a
+bank command waits for its precoding boundary (section 9.3).
 
 The buffer takes a stream of packets as fast as they execute. Behind a packet
 of more than 28 beats, the next packet's beats are taken only as execution
 reads entries, so a stream of packets of B beats, B above 28, goes no faster
-than 2B beats in 4B - 56 cycles. With two units and samples offered at the
-full rate, a vector is taken in every frame while configuration beats come at
-up to 3.2 a frame (0.4 a ``clk_q`` cycle), in weights and coefficients packets
-of any length. Packets of 28 beats or fewer that execute in at most 2B cycles
-(coefficients of 1 to 26 words, weights of an even number of words up to 52)
-can use all four spare beats of each frame.
+than 2B beats in 4B - 56 cycles. A packet of 33 beats fills the buffer,
+which then takes no beat, sample beats included, until execution has read
+eight of its entries. With two units and samples offered at the full rate, a
+vector is taken in every frame while configuration beats come at up to 3 a
+frame on average and at most 16 beats ahead of that rate, in weights and
+coefficients packets of any length. Packets of 28 beats or fewer that execute
+in at most 2B cycles (coefficients of 1 to 26 words, weights of an even
+number of words up to 52) can use all four spare beats of each frame.
 
 6 Configuration packets
 =======================
