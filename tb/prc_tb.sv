@@ -139,12 +139,13 @@ module prc_bench #(
   // Passes of status requests against rst_core_n, two core cycles apart
   localparam int CORE_RESET_PASSES = 32;
 
-  // Configuration beats in ten frames that a stream of weights or
-  // coefficients packets of any length may take without a skipped frame. A
-  // paced source gains its pace in credit each clk_q cycle and spends the
-  // clk_q cycles of ten frames on a beat.
-  localparam int CONFIG_PACE      = 32;
+  // Configuration beats in ten frames, and the burst above that pace, that a
+  // stream of weights or coefficients packets of any length may take without
+  // a skipped frame. A paced source gains its pace in credit each clk_q cycle
+  // and spends the clk_q cycles of ten frames on a beat.
+  localparam int CONFIG_PACE      = 30;
   localparam int CONFIG_BEAT_COST = 10 * FRAME / 4;
+  localparam int CONFIG_BURST     = 16;
 
   typedef bit [31:0] words_t [$];
   typedef bytes_t    payloads_t [$];
@@ -695,11 +696,11 @@ module prc_bench #(
       end
     end
 
-    // Configuration credit, at most two beats
+    // Configuration credit, at most CONFIG_BURST beats
     if (config_pace > 0) begin
       config_credit += config_pace;
-      if (config_credit > 2 * CONFIG_BEAT_COST) begin
-        config_credit = 2 * CONFIG_BEAT_COST;
+      if (config_credit > CONFIG_BURST * CONFIG_BEAT_COST) begin
+        config_credit = CONFIG_BURST * CONFIG_BEAT_COST;
       end
     end
     if (offering) begin
@@ -2328,18 +2329,23 @@ module prc_bench #(
   endtask
 
   // Configuration beats must fit the ingress beats that samples leave free,
-  // so no frame may be skipped while the lane FIFOs sit at their ready limit
-  task automatic long_packet_case(string name, payloads_t payloads, bit burst);
+  // so no frame may be skipped while the lane FIFOs sit at their ready limit.
+  // A paced stream starts with full credit, so it opens with the largest
+  // burst that the pace allows.
+  task automatic long_packet_case(string name, payloads_t payloads, bit burst, int pace = 0);
     int earlier;
     int later;
     frames(10);
     skipped_now(earlier);
-    config_first = burst;
+    config_first  = burst;
+    config_pace   = pace;
+    config_credit = CONFIG_BURST * CONFIG_BEAT_COST;
     foreach (payloads[index]) begin
       send(payloads[index]);
     end
     wait_config_sent();
     config_first = 1'b0;
+    config_pace  = 0;
     frames(12);
     skipped_now(later);
     if (later != earlier) begin
@@ -2395,14 +2401,12 @@ module prc_bench #(
     repeat (count) begin
       payloads.push_back(payload);
     end
-    config_pace   = pace;
-    config_credit = 0;
-    long_packet_case(name, payloads, 1'b0);
-    config_pace = 0;
+    long_packet_case(name, payloads, 1'b0, pace);
   endtask
 
   // Streams of about 200 frames at the rates that take a vector in every
-  // frame: paced at CONFIG_PACE in packets of any length, and at every spare
+  // frame. The paced ones run at CONFIG_PACE with bursts of up to
+  // CONFIG_BURST beats in packets of any length. The rest use every spare
   // beat in packets of 28 beats that execute in two cycles a beat. They
   // write the same set and table as the long packets.
   task automatic rate_cases();
