@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  109.660  early   93.603  u_parser/buffer_lanes[2].bytes[28][7]$_DFFE_PP_/CLK
-#   clk_half  late  128.381  early  108.387  lanes[0].u_lane/x1[3]$_DFF_P_/CLK
-#   clk_core  late  177.650  early  150.794  units[1].u_unit/reduced[197]$_DFF_P_/CLK
+#   clk_q     late  115.070  early   97.647  u_parser/buffer_lanes[2].bytes[8][6]$_DFFE_PP_/CLK
+#   clk_half  late  130.148  early  111.052  lanes[2].u_lane/d1_q[12]$_DFFE_PP_/CLK
+#   clk_core  late  180.487  early  149.318  units[1].u_unit/results[101]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1709.660  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 193.603   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1490.340  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -93.603   [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1715.070  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 197.647   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1484.930  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -97.647   [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 581.619   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -108.387  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 838.381   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 108.387   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 579.852   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -111.052  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 840.148   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 111.052   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1018.381  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 108.387   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 761.619   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -108.387  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1020.148  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 111.052   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 759.852   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -111.052  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 627.650   [get_ports div_sync]
-set_input_delay -clock clk_core -min 150.794   [get_ports div_sync]
+set_input_delay -clock clk_core -max 630.487   [get_ports div_sync]
+set_input_delay -clock clk_core -min 149.318   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  125.660  early  106.272  u_parser/buffer_lanes[3].bytes[33][6]$_DFFE_PP_/CLK
-#   clk_half  late  147.059  early  125.036  u_egress/slot_data[5][152]$_DFFE_PP_/CLK
-#   clk_core  late  209.503  early  175.949  units[0].u_unit/acc[1][11]$_DFFE_PP_/CLK
+#   clk_q     late  131.263  early  111.075  lanes[6].u_lane/fifo_slot[6][11]$_DFFE_PP_/CLK
+#   clk_half  late  150.032  early  127.014  lanes[5].u_lane/count[4]$_SDFFE_PN0P_/CLK
+#   clk_core  late  209.320  early  173.047  units[1].u_unit/banks[0].u_bank/read_valid[1]$_DFF_P_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1725.660  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 206.272   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1474.340  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -106.272  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1731.263  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 211.075   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1468.737  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -111.075  [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 562.941   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -125.036  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 857.059   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 125.036   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 559.968   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -127.014  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 860.032   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 127.014   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1037.059  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 125.036   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 742.941   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -125.036  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1040.032  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 127.014   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 739.968   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -127.014  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 659.503   [get_ports div_sync]
-set_input_delay -clock clk_core -min 175.949   [get_ports div_sync]
+set_input_delay -clock clk_core -max 659.320   [get_ports div_sync]
+set_input_delay -clock clk_core -min 173.047   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets
