@@ -480,9 +480,9 @@ What changes is inside the slice:
   figure errs high. Sign-off's figure on the bench workload remains the
   limit.
 * The timing models and constraints of 2.0 are its own (section 8 explains
-  how they are written and checked), committed in ``views/`` from run 28,
+  how they are written and checked), committed in ``views/`` from run 29,
   whose ``lib-check`` passed in all six cases with a worst arc difference of
-  4.76 ps. The LEF and the pin order are 1.x's, byte for byte. 1.x's models
+  4.47 ps. The LEF and the pin order are 1.x's, byte for byte. 1.x's models
   must not be used with a 2.0 slice. Every input port's buffer now stands
   beside its pin, so each input port's pin capacitance in the models is a
   short wire and one buffer.

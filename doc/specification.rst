@@ -508,7 +508,7 @@ accumulate stages, each of which must fit the 796.9 ps left of a
 
 Each input port's buffer is placed beside its pin after global placement
 and drives the wire to its loads itself, so that the port sees one short
-wire and the hand-off models' input arcs match flat timing (run 28: 4.76
+wire and the hand-off models' input arcs match flat timing (run 29: 4.47
 ps worst over all arcs, against 19.9 ps in run 21 with buffers up to 139 um
 away).
 

@@ -105,3 +105,123 @@ waits for 66 entries instead of 64, so a stream of maximum packets at the
 full spare beats skips more frames than on ``0e201b4`` (18 against 11 in 17
 packets, periods 77 and 74 cycles). Streams of short packets no longer
 lose an ingress cycle a packet.
+
+3 Area
+======
+
+.. table:: Floorplan (``scripts/check_floorplan.tcl``)
+
+   ====== =========== ======================================== =========== ============= ============
+   Run    Commit      Design                                   Synthesized Cells and     Utilization
+                                                               cells       taps (um2)
+   ====== =========== ======================================== =========== ============= ============
+   28     ``8ec7917`` queue of three                           105,902     14,627        52.78%
+   29     ``bdecb99`` header entries, no queue                 104,845     14,543        52.58%
+   ====== =========== ======================================== =========== ============= ============
+
+The queue's 48 bits of length and source, its pointers and its three-way
+multiplexers are gone, and the header goes through the ring's existing
+write and read paths. CI's flow lane on ``42d9317`` gave the same 52.58%.
+
+4 Run 29
+========
+
+``make eco`` and ``make reference-synth`` ran from a clean clone of
+``bdecb99`` at 8 threads, beside CI and the bench work, from 13:47 to
+16:48 (about 3 h). The tree stage inserted 2,177 hold buffers (run 28:
+1,997). Global routing ended with no overflow, and the detailed route took
+61 min 45 s and ended with 0 violations (563,663 um of wire). The ECO stage
+found no hold endpoint under its 3 ps margin (worst +3.05 ps at FF) and
+setup at +22.48 ps at SS, added one slew buffer on a scan input net, and
+routed 2 nets again with 0 violations in 2,062 s, with no DRT-1231. The
+routing check stage ran sign-off's routing check on ``7_eco.odb`` and
+found no marker (986 s in the check), so it repaired nothing.
+
+``make handoff`` and ``make views`` followed on the same build. Every
+``sdc-check`` and ``model-check`` passed; the largest model arc difference
+was 4.47 ps (func and shift, FF), against 8 ps. The LEF and the pin order
+are unchanged, and the Liberty and SDC views were committed in
+``dab900a``.
+
+The clone was then moved to ``3a45f7c``, which adds the views, the bench's
+paced streams and status matching, the documents and a comment in
+``cfg_parser.sv``. That file's date was set back, since its logic is
+unchanged and make would otherwise have synthesized the block again.
+Sign-off ran there with ``--record``, and the project scripts of ``make
+signoff`` ran one at a time on the same build instead of through ``make
+signoff``, which would have repeated the routing check: final netlist,
+clock targets, cross-ratio, layout picture, SLVT share, outline and pins,
+scan shift and the reset test.
+
+.. table:: Project scripts, run 29
+
+   ================================ ========================================== ====================================
+   Script                           Run 29                                     Run 28
+   ================================ ========================================== ====================================
+   clock targets, func, SS          FAIL: ``clk_half`` skew 109.5 ps; core      pass: 29.5 / 44.0 / 41.5 ps
+                                    38.8, q 38.5 ps
+   clock targets, func, FF          FAIL: ``clk_half`` skew 87.0 ps             pass
+   clock targets, shift, SS / FF    FAIL: ``scan_clk`` skew 109.5 / 87.0 ps     pass: 67.6 ps (SS)
+   insertion core / half / q, SS    290.3 / 327.2 / 295.6 ps                    282.4 / 312.6 / 286.5 ps
+   cross-ratio arrival difference   62.8 ps (``clk_q`` to ``clk_half``, SS)     64.3 ps
+   SRAM offsets ahead of launching  -22.8 to +32.8 ps (FF), -27.2 to +49.9 (SS) -29.3 to +13.1 ps (FF)
+   hold buffers on SRAM inputs      155                                        103
+   cross-ratio report               pass                                       pass
+   SLVT share                       5.5%                                       6.9%
+   outline and pins                 pass                                       pass
+   scan shift                       pass, 14,197 flops on 16 chains of 887     pass, 14,252 flops, 890 to 891
+                                    to 888
+   reset test                       pass                                       pass
+   ================================ ========================================== ====================================
+
+The skew miss has one cause. The tree stage hangs each SRAM's clock gate on
+the net above the leaf buffer nearest to the macro's clock pin. For
+``lanes[7]``'s history SRAM that leaf sat directly under a level-1 buffer,
+so the gate was fed from ``clknet_1_0_0_half_clk`` (the other seven history
+gates from level-3 nets), and the macro is clocked at 217.7 ps at SS
+against 273.2 to 327.2 ps for every other ``clk_half`` sink; without it the
+skew is 54 ps. The macro's inputs and outputs meet timing, with the hold
+buffers that the offset costs. The repair, not yet made, is to feed each
+gate from the level above the leaves at the tree's common depth, which
+needs the tree stage to run again.
+
+Sign-off on that build with ``--record`` ended in SIGNOFF PASS with 28
+checks passed in 4,105 s (``lock``, ``frozen``, ``antenna``, ``levels`` and
+``faults`` not applicable, ``record`` written to ``runs/signoff.csv``).
+Routing, DRC, LVS, equivalence, the bench (16 of 16), gate simulation,
+coverage, mutants, slack in both modes at SS, TT and FF, ``rebuilt`` (20 of
+20), power and IR all passed.
+
+.. table:: Sign-off figures, run 29
+
+   ========================= ===================== ========================
+   Figure                    Run 29                Run 28
+   ========================= ===================== ========================
+   Setup slack, worst        +22.5 ps              +21.4 ps
+   Hold slack, worst         +3.0 ps (FF, a scan   +7.9 ps
+                             input in ``lanes[1]``)
+   Power                     70.04 mW              70.14 mW
+   Cell area                 14,803 um2            14,859 um2
+   Wire length               563,666 um            568,590 um
+   Static drop, VDD / VSS    1.10% / 1.29%         1.10% / 1.30%
+   Line / branch coverage    98.78% / 97.65%       98.78% / 97.66%
+   Mutants, all / control    100% / 100%           100% / 100%
+   ========================= ===================== ========================
+
+5 Open
+======
+
+* The skew target of 80 ps is missed in ``clk_half`` and ``scan_clk`` by
+  one macro clock pin (section 4). The row stands in ``signoff/pending``.
+* Hold at FF is +3.0 ps, the ECO stage's margin, on a scan input path.
+* A 33-beat packet stops the sample stream for the cycles until execution
+  has read eight of its entries, so a stream of such packets at every spare
+  beat skips frames; the stated rate is 3 beats a frame with two units.
+  The rates of interface section 5.3 were measured with two units only.
+* The bench's status matching cannot place the end of a run of merged
+  requests taken in consecutive cycles: with the last status packet of a
+  burst of eight queued requests suppressed in a scratch copy of the RTL,
+  the bench passed.
+* The front-end unit bench no longer reaches the segment/engine race that
+  failed it at ``+verilator+seed+9`` before (seeds 1 to 40, 100, 1234 and
+  99999 pass); the logic is unchanged.

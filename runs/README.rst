@@ -54,6 +54,7 @@ min 40 s, and both checks passed.
    ``21_power_gates`` (2.0)    sign-off      17.7     0.0      8.6       0           0   14,892
    ``21_power_gates`` (1.0)    release       21.2     0.0      7.3       0           0   14,907
    ``24_packet_ring`` (2.0)    sign-off      21.4     0.0      7.9       0           0   14,859
+   ``29_ring_headers`` (2.0)   sign-off      22.5     0.0      3.0       0           0   14,803
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands

@@ -17,15 +17,15 @@ the worst setup path to each endpoint. A group of one clock is a reference.
    ============ ============ ======== ======= ======== ======= ========= ============= =================
    Launch       Capture      Setup SS Hold SS Setup FF Hold FF Endpoints Arrival diff. Timed, none false
    ============ ============ ======== ======= ======== ======= ========= ============= =================
-   ``clk_core`` ``clk_core`` 21.4     34.1    271.7    10.4    4516      22.5          reference
-   ``clk_core`` ``clk_half`` 471.5    66.1    651.3    12.7    260       27.3          yes
-   ``clk_core`` ``clk_q``    467.0    48.2    616.0    19.8    5         22.2          yes
-   ``clk_half`` ``clk_core`` 259.4    147.6   551.9    65.5    92        34.7          yes
-   ``clk_half`` ``clk_half`` 220.2    35.8    693.5    9.7     13244     32.8          reference
-   ``clk_half`` ``clk_q``    1323.0   74.4    1477.6   32.4    4         41.8          yes
-   ``clk_q``    ``clk_core`` 263.5    55.7    552.3    15.9    97        25.0          yes
-   ``clk_q``    ``clk_half`` 509.2    47.6    1064.1   9.8     1612      64.3          yes
-   ``clk_q``    ``clk_q``    1021.5   31.5    1504.9   7.9     11301     34.8          reference
+   ``clk_core`` ``clk_core`` 22.5     21.3    310.0    9.7     4516      32.4          reference
+   ``clk_core`` ``clk_half`` 537.0    33.5    683.0    13.9    260       43.6          yes
+   ``clk_core`` ``clk_q``    406.1    27.1    582.5    9.9     5         24.4          yes
+   ``clk_half`` ``clk_core`` 268.6    167.1   558.5    75.7    92        51.6          yes
+   ``clk_half`` ``clk_half`` 110.8    35.7    728.3    3.0     13244     90.4          reference
+   ``clk_half`` ``clk_q``    1234.9   66.2    1412.6   27.7    4         39.9          yes
+   ``clk_q``    ``clk_core`` 234.9    52.6    540.1    18.1    97        20.4          yes
+   ``clk_q``    ``clk_half`` 440.0    59.4    1009.7   12.2    1612      59.6          yes
+   ``clk_q``    ``clk_q``    1139.2   35.6    1574.3   9.4     11191     33.5          reference
    ============ ============ ======== ======= ======== ======= ========= ============= =================
 
 The functional constraints hold no multicycle path, no false path and no

@@ -27,41 +27,42 @@ The layout picture is written by the flow after routing.
 
 ## Targets
 
-Revision 2.0 gives the figures below in run 28 (record
-`runs/24_packet_ring.rst`): `make signoff` from a clean clone of commit
-`8ec7917`, the RTL of today's main, and sign-off on the same build at
-commit `f4cc028` with `--record`. That commit adds the bench's new cases,
-the routing check stage and run 28's views, and changes neither the RTL nor
-the flow's stages up to the ECO database. Sign-off ended in SIGNOFF PASS
-with 28 checks passed, in 4,172 s (`lock` not applicable, since the clone
-had no lock beside it). Clock figures come from `scripts/clock_targets.tcl`
-on the extracted layout of the same build.
+Revision 2.0 gives the figures below in run 29 (record
+`runs/29_ring_headers.rst`): `make eco` from a clean clone of commit
+`bdecb99`, then `make handoff`, and sign-off on the same build at commit
+`3a45f7c` with `--record`. That commit adds run 29's views, the bench's new
+cases and documents, and a comment in `cfg_parser.sv`; the logic is that of
+`bdecb99`. Sign-off ended in SIGNOFF PASS with 28 checks passed, in 4,105
+s (`lock` not applicable, since the clone had no lock beside it). The
+project scripts of `make signoff` ran one at a time on the same build, and
+all passed except the clock targets. Clock figures come from
+`scripts/clock_targets.tcl` on the extracted layout of the same build.
 
-| Target                                  | Limit               | Measured, run 28 (2.0)                  | Source                 |
+| Target                                  | Limit               | Measured, run 29 (2.0)                  | Source                 |
 |-----------------------------------------|---------------------|-----------------------------------------|------------------------|
-| Power on the bench workload             | at most 80.0 mW     | 70.14 mW (run 23: 69.75; 1.1: 97.36)    | sign-off power, goals  |
+| Power on the bench workload             | at most 80.0 mW     | 70.04 mW (run 28: 70.14; 1.1: 97.36)    | sign-off power, goals  |
 | Throughput per beam, two units          | at least 35.1 Msps  | 35.156 Msps                             | sign-off bench         |
-| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.4 ps worst                         | sign-off slack         |
-| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +7.9 ps worst                          | sign-off slack         |
-| Skew within each clock, func            | at most 80 ps       | 29.5 / 44.0 / 41.5 ps (core/half/q, SS) | clock_targets          |
-| Skew, shift                             | at most 80 ps       | 67.6 ps (SS)                            | clock_targets          |
-| Insertion delay, `clk_core`             | at most 350 ps      | 282.4 ps (SS)                           | clock_targets          |
-| Insertion delay, `clk_half` and `clk_q` | at most 420 ps      | 312.6 / 286.5 ps (SS)                   | clock_targets          |
-| Cross-ratio arrival difference          | at most 80 ps       | 64.3 ps worst (`clk_q` to `clk_half`, SS) | clock_targets        |
-| Starting utilization                    | 52%, within 1 point | 52.78% at the floorplan (2.0 before: 52.87%) | check_floorplan   |
-| SRAM clock offset ahead of launching flops | none stated      | -29.3 to +13.1 ps (FF)                  | clock_targets          |
-| Hold buffers on SRAM inputs             | none stated         | 103                                     | clock_targets          |
-| Hold buffers in all                     | none stated         | 1,997                                   | hold repair log        |
-| Static IR drop per rail                 | at most 2%          | 1.10% VDD, 1.30% VSS (estimate)                         | sign-off ir            |
-| SLVT cells                              | at most 35%         | 6.9%                                    | slvt_share             |
-| ECO stage                               | no whole-block route | 1 slew buffer, 2 nets routed again, 2,257 s | ECO log          |
+| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +22.5 ps worst                          | sign-off slack         |
+| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +3.0 ps worst (FF)                      | sign-off slack         |
+| Skew within each clock, func            | at most 80 ps       | 38.8 / 109.5 / 38.5 ps (core/half/q, SS): missed in `clk_half` | clock_targets |
+| Skew, shift                             | at most 80 ps       | 109.5 ps (SS): missed                   | clock_targets          |
+| Insertion delay, `clk_core`             | at most 350 ps      | 290.3 ps (SS)                           | clock_targets          |
+| Insertion delay, `clk_half` and `clk_q` | at most 420 ps      | 327.2 / 295.6 ps (SS)                   | clock_targets          |
+| Cross-ratio arrival difference          | at most 80 ps       | 62.8 ps worst (`clk_q` to `clk_half`, SS) | clock_targets        |
+| Starting utilization                    | 52%, within 1 point | 52.58% at the floorplan (run 28: 52.78%) | check_floorplan       |
+| SRAM clock offset ahead of launching flops | none stated      | -22.8 to +32.8 ps (FF)                  | clock_targets          |
+| Hold buffers on SRAM inputs             | none stated         | 155                                     | clock_targets          |
+| Hold buffers in all                     | none stated         | 2,177                                   | hold repair log        |
+| Static IR drop per rail                 | at most 2%          | 1.10% VDD, 1.29% VSS (estimate)         | sign-off ir            |
+| SLVT cells                              | at most 35%         | 5.5%                                    | slvt_share             |
+| ECO stage                               | no whole-block route | 1 slew buffer, 2 nets routed again, 2,062 s | ECO log          |
 | Routing check of the ECO database       | clean               | clean in the route check stage and in sign-off | route check, sign-off routing |
 | Equivalence with the RTL                | every register      | pass                                    | sign-off equiv         |
 | DRC, LVS                                | clean               | pass                                    | sign-off drc, lvs      |
-| Hand-off models against flat timing     | within 8 ps an arc  | 4.76 ps worst, late and early arcs      | lib-check              |
-| Line and branch coverage                | at least 90%        | 98.8% / 97.7%                      | sign-off coverage      |
-| Mutants caught                          | 85% / 70%           | 100% / 100%                     | sign-off mutants       |
-| Scan shift through 16 chains            | every chain         | pass, 890 to 891 flops a chain          | tests/scan_shift       |
+| Hand-off models against flat timing     | within 8 ps an arc  | 4.47 ps worst, late and early arcs      | lib-check              |
+| Line and branch coverage                | at least 90%        | 98.8% / 97.7%                           | sign-off coverage      |
+| Mutants caught                          | 85% / 70%           | 100% / 100%                             | sign-off mutants       |
+| Scan shift through 16 chains            | every chain         | pass, 887 to 888 flops a chain          | tests/scan_shift       |
 | Control outputs known after reset       | none unknown        | pass                                    | tests/reset_x          |
 
 Release 1.0 was measured as below. The table compares the specification's targets with run 17
@@ -179,15 +180,18 @@ routes the nets of any marker again; `make eco` runs it before the views.
 activity is vectorless, with each rate bounded by the frequency of its
 launching clock.
 
-A clean clone of commit `8b47674` ran `.ci/run` with an empty HOME in
-1,950 s (11 passed, 0 failed); commit `f3b4917` took 1,065 s alone.
+A clean clone of commit `42d9317` ran `.ci/run` with an empty HOME in
+1,944 s beside a layout run (11 passed, 0 failed); commit `f3b4917` took
+1,065 s alone.
 
 ## Status
 
 ### Revision 2.0
 
-Revision 2.0 is laid out and signed off on run 28's layout (SIGNOFF PASS,
-28 checks passed), and not released. ECO 1's RTL, bench and model are
+Revision 2.0 is laid out in run 29 and passes sign-off on that layout
+(SIGNOFF PASS, 28 checks passed), but its clock tree misses the skew
+target in `clk_half` (below), so it is not signed off, and it is not
+released. ECO 1's RTL, bench and model are
 folded into the sources (`8e5d3a4`). Each SRAM wrapper gates its
 macro's clock by the cycle's access (specification, section 7.1), which
 brought power on the bench workload from 97.36 mW (1.1) to 69.99 mW (run
@@ -215,11 +219,12 @@ each (`ef16691`, `0e201b4`), and `test=packets` also sends paced streams at
 the rates of section 5.3. Floorplan utilization is 52.58% (run 29), against
 52.87% before the ring.
 
-The ECO stage now runs sign-off's routing check on its database (`make
+The ECO stage runs sign-off's routing check on its database (`make
 route-check`, part of `make eco`) and routes the nets of each marker again,
-in up to three rounds, before the views are made. It was run on a copy of
-run 28's database, which was clean (1,207 s), and it stops when the check
-cannot run; it has not yet met a marker, so its repair rounds are unexercised.
+in up to three rounds, before the views are made. In run 29 it ran inside
+`make eco` and found no marker (986 s in the check), and it stops when the
+check cannot run; it has not yet met a marker, so its repair rounds are
+unexercised.
 
 Open items and known weaknesses of 2.0, with their figures:
 
@@ -229,13 +234,20 @@ Open items and known weaknesses of 2.0, with their figures:
   `clk_half`; record `runs/21_power_gates.rst`, section 3), so the pass is
   off and its saving was not measured. Section 4 of the revision's work is
   not met.
-* The SRAM clock gates clock the history SRAMs up to 29.3 ps after a flop
-  that launches their inputs at FF (release 1.0: 0.3 ps), so 103 hold
+* The SRAM clock gates clock the history SRAMs up to 22.8 ps after a flop
+  that launches their inputs at FF (release 1.0: 0.3 ps), so 155 hold
   buffers sit on SRAM inputs against 2 in 1.x, and the tree stage inserts
-  1,997 hold buffers in all (run 28) against 1,374.
-* The routing check stage has not met a marker: its repair rounds are
-  unexercised, and run 28's `make signoff` (at `8ec7917`) predates the
-  stage, which ran on a copy of its database.
+  2,177 hold buffers in all (run 29) against 1,374.
+* Run 29's clock tree misses the skew target of 80 ps in `clk_half` (109.5
+  ps at SS, 87.0 ps at FF) and in `scan_clk` (the same pins in shift). The
+  tree stage hung `lanes[7]`'s history SRAM clock gate on a level-1 tree
+  net, so that macro is clocked about 55 ps ahead of every other `clk_half`
+  sink; without it the skew is 54 ps. Sign-off's timing passes with it. The
+  repair needs the tree stage to run again (record
+  `runs/29_ring_headers.rst`, section 4), and the row stands in
+  `signoff/pending`.
+* The routing check stage has not met a marker, so its repair rounds are
+  unexercised.
 * The status packet's assembly waits while configuration beats arrive, at
   most until the packet buffer is full, and the bound of six vectors counts
   from its end (interface specification, section 10.2).
@@ -255,7 +267,7 @@ Open items and known weaknesses of 2.0, with their figures:
   `+verilator+seed+9` before its stimulus changed in run 29; seeds 1 to 40,
   100, 1234 and 99999 now pass, so the race is no longer reached by any seed
   tried.
-* Floorplan utilization is 52.78%, 0.22 points inside the target.
+* Floorplan utilization is 52.58%, 0.42 points inside the target.
 * Release 1.x's ECO stage stops with DRT-1231 at one parser flop's SE pin
   and routes the whole block (2,983 s of detailed routing in run 22). 2.0's
   placements met no DRT-1231 in runs 21, 23 and 28, but the cause in 1.x
@@ -379,7 +391,7 @@ Open items and known weaknesses:
 |----------|---------------------------------------------------------------------|-----------|-----|---------|
 | 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 to 22 | SIGNOFF PASS, released |
 | 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `60f0434` (ECO flow `934c752`, views `374e741`) | 20 (tried in 18 and 19), rebuilt in 22 | SIGNOFF PASS, `--release` with nothing open; released |
-| 2.0      | ECO 1 folded into the RTL; SRAM clocks gated by their access (97.36 to 69.99 mW); register clock gating in the flow, off; vectorless flow IR bounded; input port buffers beside their pins; packet ring, bounded status packet and status after a segment command; routing check stage | main | 21, 23, 28 | run 28: SIGNOFF PASS, 28 passed, figures recorded; not released |
+| 2.0      | ECO 1 folded into the RTL; SRAM clocks gated by their access (97.36 to 69.99 mW); register clock gating in the flow, off; vectorless flow IR bounded; input port buffers beside their pins; packet ring, bounded status packet and status after a segment command; routing check stage; packets waiting in the ring without a queue | main | 21, 23, 28, 29 | run 29: SIGNOFF PASS, 28 passed, figures recorded; `clk_half` skew missed (109.5 ps); not released |
 
 ## Release
 
