@@ -247,10 +247,14 @@ than 2B beats in 4B - 56 cycles. A packet of 33 beats fills the buffer,
 which then takes no beat, sample beats included, until execution has read
 eight of its entries. With two units and samples offered at the full rate, a
 vector is taken in every frame while configuration beats come at up to 3 a
-frame on average and at most 16 beats ahead of that rate, in weights and
-coefficients packets of any length. Packets of 28 beats or fewer that execute
-in at most 2B cycles (coefficients of 1 to 26 words, weights of an even
-number of words up to 52) can use all four spare beats of each frame.
+frame on average and at most 16 beats ahead of that rate, in weights packets
+of any length and in coefficients packets of up to 27 words. A coefficients
+packet of 28 to 31 words that executes during an evaluation (section 8.3)
+can cost a frame even at half that rate, because the engine then leaves
+only one cycle in seven for coefficient writes. Coefficients packets of 1 to
+26 words and weights packets of an even number of words up to 52 (28 beats
+or fewer, which execute in 2B cycles while no word waits) can use all four
+spare beats of each frame, with or without an evaluation.
 
 6 Configuration packets
 =======================

@@ -235,11 +235,9 @@ specification, section 8.3).
 With two units every unit is busy in all 32 cycles of a frame. With one unit
 the lanes finish their work in the first half of each 64-cycle frame and wait.
 The ingress needs four of its eight beats a frame for samples, and the rest
-can carry configuration packets: 3 beats a frame on average, at most 16
-ahead, in weights and coefficients packets of any length, and all four in
-packets of up to 28 beats that execute in two cycles a beat (interface
-specification, section 5.3). The
-egress needs eight of its 16 beats, and status packets use the rest.
+can carry configuration packets at the rates given in the interface
+specification, section 5.3. The egress needs eight of its 16 beats, and
+status packets use the rest.
 
 5 Units
 =======

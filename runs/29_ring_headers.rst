@@ -69,7 +69,8 @@ The two new cases of ``test=packets``, on ``0e201b4`` (run 28's RTL) and on
 
 The configuration rates of interface section 5.3 come from a probe, a
 scratch copy of the bench outside the repository with a paced
-configuration source (two units, samples offered whenever ready is high,
+configuration source and the engine disarmed (two units, samples offered
+whenever ready is high,
 a credit that grows at the pace and is capped at a bucket of beats), on
 ``bdecb99``. A small bucket loses credit while ready is low, so its
 delivered rate falls below the pace (2.75 beats a frame at a pace of 3.0
@@ -176,14 +177,17 @@ scan shift and the reset test.
 
 The skew miss has one cause. The tree stage hangs each SRAM's clock gate on
 the net above the leaf buffer nearest to the macro's clock pin. For
-``lanes[7]``'s history SRAM that leaf sat directly under a level-1 buffer,
-so the gate was fed from ``clknet_1_0_0_half_clk`` (the other seven history
+``lanes[7]``'s history SRAM the nearest buffer found was
+``clkbuf_3_0_0_half_clk``, whose net already fed the gates of ``lanes[4]``
+to ``lanes[6]`` and so counted as a leaf net, since a gate's clock pin is
+named like a register's (read from run 29's tree database). The gate was fed two
+levels above it, from ``clknet_1_0_0_half_clk`` (the other seven history
 gates from level-3 nets), and the macro is clocked at 217.7 ps at SS
 against 273.2 to 327.2 ps for every other ``clk_half`` sink; without it the
 skew is 54 ps. The macro's inputs and outputs meet timing, with the hold
 buffers that the offset costs. The repair, not yet made, is to feed each
-gate from the level above the leaves at the tree's common depth, which
-needs the tree stage to run again.
+gate from the level above the leaves at the tree's common depth, found
+before any gate is connected, which needs the tree stage to run again.
 
 Sign-off on that build with ``--record`` ended in SIGNOFF PASS with 28
 checks passed in 4,105 s (``lock``, ``frozen``, ``antenna``, ``levels`` and
@@ -218,6 +222,8 @@ coverage, mutants, slack in both modes at SS, TT and FF, ``rebuilt`` (20 of
   has read eight of its entries, so a stream of such packets at every spare
   beat skips frames; the stated rate is 3 beats a frame with two units.
   The rates of interface section 5.3 were measured with two units only.
+* Coefficients packets of 28 to 31 words that execute during an evaluation
+  skip frames below that rate (section 6).
 * The bench's status matching cannot place the end of a run of merged
   requests taken in consecutive cycles: with the last status packet of a
   burst of eight queued requests suppressed in a scratch copy of the RTL,
@@ -225,3 +231,78 @@ coverage, mutants, slack in both modes at SS, TT and FF, ``rebuilt`` (20 of
 * The front-end unit bench no longer reaches the segment/engine race that
   failed it at ``+verilator+seed+9`` before (seeds 1 to 40, 100, 1234 and
   99999 pass); the logic is unchanged.
+
+6 Configuration rates during an evaluation
+==========================================
+
+The probes of section 2 ran with the engine disarmed, and so do the paced
+and spare-beat streams of ``test=packets``, whose segment commands are
+command errors or sit in foreign packets. A second probe, a scratch copy of
+the bench at ``2ed02ed`` (RTL as ``bdecb99``) outside the repository, armed
+the engine with a segment command and started each stream a set number of
+frames before a block start (section 8.3 of the interface specification),
+so that an evaluation could run while the packets executed. Its sample
+source offers a beat whenever ``s_axis_tready`` is high and takes turns
+with configuration beats. Its configuration source is paced with a bucket
+of 16 beats, full at the first beat. The skipped frames come from status
+packets and from a monitor, which agreed in every run, and the model found
+no miss.
+
+The table gives the tries of each stream, at 16 starting points and 4
+seeds unless noted. The pace is in beats a frame, and "spare" means every
+spare beat with no pacing. Each length of 8 to 27 words ran as 3 packets
+and as a longer stream (10, 6, 5, 4, 4 and 4 packets), 64 tries each, and
+the last two rows ran at 6 starting points and 2 seeds.
+
+.. table:: Streams with the engine armed, two units
+
+   ============================================== ===== ======= ================ ==============
+   Stream                                         Pace  Tries   Tries with skips Frames skipped
+   ============================================== ===== ======= ================ ==============
+   3 coefficients packets of 31 words, disarmed   3.0   64      0                0
+   3 coefficients packets of 31 words             3.0   64      36               102
+   3 weights packets of 62 words, disarmed        3.0   64      0                0
+   3 weights packets of 62 words                  3.0   64      0                0
+   coefficients of 8, 16, 20, 24, 26 or 27 words  3.0   128 each 0               0
+   coefficients of 28 words, 3 / 4 packets        3.0   64 / 64 20 / 24          20 / 26
+   coefficients of 29 words, 3 / 4 packets        3.0   64 / 64 28 / 34          50 / 83
+   coefficients of 30 words, 3 / 4 packets        3.0   64 / 64 34 / 40          85 / 132
+   3 coefficients packets of 31 words             2.7   64      32               75
+   3 coefficients packets of 31 words             2.5   64      23               41
+   3 coefficients packets of 31 words             2.2   64      13               19
+   3 coefficients packets of 31 words             2.0   64      4                4
+   the same, starting points -6 to 40, 2 seeds    2.0   94      7                7
+   the same, starting points -6 to 40, 2 seeds    1.8   94      2                2
+   the same, starting points -6 to 40, 2 seeds    1.6   94      0                0
+   the same, starting points -6 to 40, 2 seeds    1.5   94      3                3
+   the same, starting points -6 to 40, 2 seeds    1.2   94      0                0
+   10 to 28 coefficients packets of 26 words      spare 98      0                0
+   10 to 28 weights packets of 52 words           spare 98      0                0
+   coefficients of 1, 2, 4, 8, 13, 20 or 24 words spare 12 each 0                0
+   weights of 2, 10 or 30 words                   spare 12 each 0                0
+   ============================================== ===== ======= ================ ==============
+
+An evaluation keeps the engine busy for 56 ``clk_q`` cycles, seven steps
+for each of the eight beams, and the engine reads the coefficient
+memories in six of each seven (``engine_read`` in ``poly_engine``), as in
+all 5,911 evaluations of the probe. A coefficient word is written only in
+a cycle without a read (``coef_accept`` in ``coef_store``), so a packet
+that meets an evaluation writes at most one word in seven cycles for that
+time and frees its ring entries more slowly. Behind a packet of 30 beats or
+more the ring then fills, ``s_axis_tready`` falls for samples too, and the
+lane FIFOs drain. Every skip fell 5 to 33 frames after an evaluation had
+started, most often in the frame after it ended, and no try without a
+waiting coefficient word skipped a frame. Weights writes never wait for
+the engine. The failures at low paces are not monotone (1.6 passed where
+1.5 failed), so no pace was found that holds for 31-word packets.
+
+With samples paced at one vector a frame and a lead of five vectors, as
+the bench's other tests send them, none of these streams skipped a frame
+(64 tries of 31-word packets at 3.0), since the lane FIFOs kept two or more
+vectors through the evaluation where the source above let them run empty.
+
+Interface section 5.3 now gives 3 beats a frame for weights packets of any
+length and coefficients packets of up to 27 words, and names the cost of
+longer coefficients packets during an evaluation. These are probe
+figures, not a proof, and the bench still runs its rate streams with the
+engine disarmed.

@@ -202,10 +202,8 @@ out again in runs 28 and 29 (records `runs/24_packet_ring.rst` and
 * Configuration packets wait in a ring of 64 four-byte entries, each with its
   source and length in an entry of its own, so a packet is received while
   any number of earlier ones wait or execute, and sample beats keep flowing
-  (interface specification, section 5.3). With two units and samples at the
-  full rate, configuration can take 3 beats a frame on average in packets of
-  any length, and all four spare beats in packets of up to 28 beats that
-  execute in two cycles a beat.
+  (interface specification, section 5.3, which gives the configuration rates
+  that keep a vector in every frame).
 * A status packet that waits for room holds back new vector takes, so it
   leaves within six vectors of its assembly at any egress rate (sections
   10.2 and 12). Before, it could wait for ever.
@@ -253,8 +251,15 @@ Open items and known weaknesses of 2.0, with their figures:
 * A packet of 33 beats fills the packet buffer, and `s_axis_tready` stays
   low, for sample beats too, until execution has read eight of its entries.
   A stream of such packets at every spare beat skips frames (18 in 17
-  packets in a probe, against 11 with run 28's RTL), so the stated rate is 3
-  beats a frame (interface specification, section 5.3).
+  packets in a probe, against 11 with run 28's RTL), so the stated rate is
+  lower (interface specification, section 5.3).
+* Coefficient words wait while the engine reads, so a coefficients packet
+  of 28 to 31 words that executes during an evaluation can cost a frame
+  below the stated rate (interface specification, section 5.3).
+* The paced and spare-beat streams of `test=packets` run with the engine
+  disarmed, so the bench does not measure the configuration rates during an
+  evaluation. A probe outside the repository did (record
+  `runs/29_ring_headers.rst`, section 6).
 * The bench's status matching cannot place the end of a run of merged
   requests when several were taken in consecutive cycles: with the last
   status packet of a burst of eight queued requests suppressed in a scratch
