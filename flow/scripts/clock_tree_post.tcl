@@ -27,12 +27,13 @@ proc output_net {inst} {
 }
 
 # Nets of a tree that drive register clock pins, found through its
-# buffers and inverters
+# buffers and inverters, each with its depth in nets below the root (the
+# root net has depth 0)
 proc leaf_nets {root} {
   set leaves {}
-  set pending [list $root]
+  set pending [list $root 0]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net depth]
     set leaf 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -44,11 +45,11 @@ proc leaf_nets {root} {
       if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
       set output [output_net $inst]
       if {$output ne "NULL"} {
-        lappend pending $output
+        lappend pending $output [expr {$depth + 1}]
       }
     }
     if {$leaf} {
-      lappend leaves $net
+      dict set leaves $net $depth
     }
   }
   return $leaves
@@ -69,7 +70,7 @@ proc branch_net {cell} {
 # net of the same tree.
 set stray_limit [expr {40 * $dbu}]
 dict for {clock cell} $branches {
-  set leaves [leaf_nets [branch_net $cell]]
+  set leaves [dict keys [leaf_nets [branch_net $cell]]]
   set leaf_places {}
   foreach leaf $leaves {
     dict set leaf_places $leaf [centre [[[$leaf getFirstOutput] getInst] getBBox]]
@@ -121,9 +122,41 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # ICGx8DC took 45.7 ps at FF where the BUFx12f took 31.3 ps (runs 21 and
 # 22), and with the feed net's added load the macro was clocked 22.6 ps
 # later than in 1.x. Run 21's SRAM inputs took 81 hold buffers against 2.
+#
+# The leaf buffers are those of the tree's common depth, the depth of most
+# of its leaf nets, and they are found for each tree before any gate is
+# connected. A gate's own CLK pin would otherwise make its feed net count
+# as a leaf net: in run 29 lanes[7]'s history gate took the tree buffer
+# that fed lanes[4] to [6]'s gates for its nearest leaf buffer, was fed two
+# levels above that, and clocked its macro about 55 ps ahead of every other
+# clk_half sink.
 set root_of {}
+set tree_leaves {}
 dict for {clock cell} $branches {
-  dict set root_of [[branch_net $cell] getName] $clock
+  set root [branch_net $cell]
+  dict set root_of [$root getName] $clock
+  set depths [leaf_nets $root]
+  set count {}
+  dict for {leaf depth} $depths {
+    dict incr count $depth
+  }
+  set common -1
+  dict for {depth leaves} $count {
+    if {$common < 0 || $leaves > [dict get $count $common]} {
+      set common $depth
+    }
+  }
+  if {$common < 2} {
+    error "$clock: the common leaf depth is $common, too shallow for a gate fed two levels above it"
+  }
+  set drivers {}
+  dict for {leaf depth} $depths {
+    if {$depth == $common} {
+      lappend drivers [[$leaf getFirstOutput] getInst]
+    }
+  }
+  dict set tree_leaves $clock $drivers
+  utl::report "$clock: leaf nets by depth $count, gates fed at depth [expr {$common - 2}]"
 }
 
 foreach entry $::sram_clocks {
@@ -139,8 +172,7 @@ foreach entry $::sram_clocks {
 
   set best ""
   set best_distance 0
-  foreach leaf [leaf_nets [$block findNet $net_name]] {
-    set driver [[$leaf getFirstOutput] getInst]
+  foreach driver [dict get $tree_leaves $clock] {
     lassign [centre [$driver getBBox]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
