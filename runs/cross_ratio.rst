@@ -17,15 +17,15 @@ the worst setup path to each endpoint. A group of one clock is a reference.
    ============ ============ ======== ======= ======== ======= ========= ============= =================
    Launch       Capture      Setup SS Hold SS Setup FF Hold FF Endpoints Arrival diff. Timed, none false
    ============ ============ ======== ======= ======== ======= ========= ============= =================
-   ``clk_core`` ``clk_core`` 22.5     21.3    310.0    9.7     4516      32.4          reference
-   ``clk_core`` ``clk_half`` 537.0    33.5    683.0    13.9    260       43.6          yes
-   ``clk_core`` ``clk_q``    406.1    27.1    582.5    9.9     5         24.4          yes
-   ``clk_half`` ``clk_core`` 268.6    167.1   558.5    75.7    92        51.6          yes
-   ``clk_half`` ``clk_half`` 110.8    35.7    728.3    3.0     13244     90.4          reference
-   ``clk_half`` ``clk_q``    1234.9   66.2    1412.6   27.7    4         39.9          yes
-   ``clk_q``    ``clk_core`` 234.9    52.6    540.1    18.1    97        20.4          yes
-   ``clk_q``    ``clk_half`` 440.0    59.4    1009.7   12.2    1612      59.6          yes
-   ``clk_q``    ``clk_q``    1139.2   35.6    1574.3   9.4     11191     33.5          reference
+   ``clk_core`` ``clk_core`` 21.6     19.6    311.5    9.2     4516      32.8          reference
+   ``clk_core`` ``clk_half`` 538.9    33.6    682.6    14.6    260       39.4          yes
+   ``clk_core`` ``clk_q``    403.7    28.1    581.2    10.6    5         23.2          yes
+   ``clk_half`` ``clk_core`` 273.1    163.1   561.3    76.7    92        42.0          yes
+   ``clk_half`` ``clk_half`` 107.2    35.3    724.3    3.5     13244     36.4          reference
+   ``clk_half`` ``clk_q``    1247.8   67.5    1421.8   28.7    4         30.1          yes
+   ``clk_q``    ``clk_core`` 232.8    53.0    539.3    18.5    97        21.5          yes
+   ``clk_q``    ``clk_half`` 488.2    57.0    1011.6   15.0    1612      56.4          yes
+   ``clk_q``    ``clk_q``    1150.6   35.4    1574.2   10.6    11191     35.3          reference
    ============ ============ ======== ======= ======== ======= ========= ============= =================
 
 The functional constraints hold no multicycle path, no false path and no

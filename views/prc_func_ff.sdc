@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  115.070  early   97.647  u_parser/buffer_lanes[2].bytes[8][6]$_DFFE_PP_/CLK
-#   clk_half  late  130.148  early  111.052  lanes[2].u_lane/d1_q[12]$_DFFE_PP_/CLK
-#   clk_core  late  180.487  early  149.318  units[1].u_unit/results[101]$_DFFE_PP_/CLK
+#   clk_q     late  115.336  early   97.883  lanes[1].u_lane/fifo_slot[0][30]$_DFFE_PP_/CLK
+#   clk_half  late  127.866  early  108.218  lanes[4].u_lane/product_low[27]$_DFF_P_/CLK
+#   clk_core  late  180.166  early  149.285  units[1].u_unit/high_a[0][31]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1715.070  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 197.647   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1484.930  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -97.647   [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1715.336  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 197.883   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1484.664  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -97.883   [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 579.852   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -111.052  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 840.148   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 111.052   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 582.134   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -108.218  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 837.866   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 108.218   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1020.148  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 111.052   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 759.852   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -111.052  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1017.866  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 108.218   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 762.134   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -108.218  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 630.487   [get_ports div_sync]
-set_input_delay -clock clk_core -min 149.318   [get_ports div_sync]
+set_input_delay -clock clk_core -max 630.166   [get_ports div_sync]
+set_input_delay -clock clk_core -min 149.285   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  164.152  early  138.085  u_parser/buffer_lanes[1].bytes[2][6]$_DFFE_PP_/CLK
-#   clk_half  late  188.588  early  159.898  lanes[2].u_lane/x0_q[7]$_DFF_P_/CLK
-#   clk_core  late  266.481  early  218.841  units[1].u_unit/high_b[0][28]$_DFFE_PP_/CLK
+#   clk_q     late  163.913  early  138.572  u_ingress/fifo_vector[213]$_DFFE_PP_/CLK
+#   clk_half  late  184.897  early  156.980  u_return_link/rl_out_data[193]$_DFF_P_/CLK
+#   clk_core  late  266.181  early  218.687  units[1].u_unit/step[4]$_SDFFE_PN0P_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1764.152  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 238.085   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1435.848  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -138.085  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1763.913  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 238.572   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1436.087  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -138.572  [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 521.412   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -159.898  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 898.588   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 159.898   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 525.103   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -156.980  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 894.897   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 156.980   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1078.588  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 159.898   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 701.412   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -159.898  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1074.897  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 156.980   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 705.103   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -156.980  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 716.481   [get_ports div_sync]
-set_input_delay -clock clk_core -min 218.841   [get_ports div_sync]
+set_input_delay -clock clk_core -max 716.181   [get_ports div_sync]
+set_input_delay -clock clk_core -min 218.687   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

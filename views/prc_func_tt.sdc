@@ -10,9 +10,9 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   clk_q     late  131.263  early  111.075  lanes[6].u_lane/fifo_slot[6][11]$_DFFE_PP_/CLK
-#   clk_half  late  150.032  early  127.014  lanes[5].u_lane/count[4]$_SDFFE_PN0P_/CLK
-#   clk_core  late  209.320  early  173.047  units[1].u_unit/banks[0].u_bank/read_valid[1]$_DFF_P_/CLK
+#   clk_q     late  131.377  early  111.334  u_ingress/fifo_vector[96]$_DFFE_PP_/CLK
+#   clk_half  late  147.335  early  124.183  lanes[4].u_lane/product_low[13]$_DFF_P_/CLK
+#   clk_core  late  209.085  early  172.877  units[1].u_unit/high_b[0][29]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -78,31 +78,31 @@ set_load 5 [all_outputs]
 # Ingress, clk_q
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock clk_q -max 1731.263  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_input_delay  -clock clk_q -min 211.075   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
-set_output_delay -clock clk_q -max 1468.737  [get_ports s_axis_tready]
-set_output_delay -clock clk_q -min -111.075  [get_ports s_axis_tready]
+set_input_delay  -clock clk_q -max 1731.377  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_input_delay  -clock clk_q -min 211.334   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*]}]
+set_output_delay -clock clk_q -max 1468.623  [get_ports s_axis_tready]
+set_output_delay -clock clk_q -min -111.334  [get_ports s_axis_tready]
 
 # ------------------------------------------------------------------------------
 # Egress and return link, clk_half
 # ------------------------------------------------------------------------------
 
-set_output_delay -clock clk_half -max 559.968   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_half -min -127.014  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay  -clock clk_half -max 860.032   [get_ports m_axis_tready]
-set_input_delay  -clock clk_half -min 127.014   [get_ports m_axis_tready]
+set_output_delay -clock clk_half -max 562.665   [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_half -min -124.183  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay  -clock clk_half -max 857.335   [get_ports m_axis_tready]
+set_input_delay  -clock clk_half -min 124.183   [get_ports m_axis_tready]
 
-set_input_delay  -clock clk_half -max 1040.032  [get_ports {rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock clk_half -min 127.014   [get_ports {rl_in_data[*] rl_in_valid}]
-set_output_delay -clock clk_half -max 739.968   [get_ports {rl_out_data[*] rl_out_valid}]
-set_output_delay -clock clk_half -min -127.014  [get_ports {rl_out_data[*] rl_out_valid}]
+set_input_delay  -clock clk_half -max 1037.335  [get_ports {rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock clk_half -min 124.183   [get_ports {rl_in_data[*] rl_in_valid}]
+set_output_delay -clock clk_half -max 742.665   [get_ports {rl_out_data[*] rl_out_valid}]
+set_output_delay -clock clk_half -min -124.183  [get_ports {rl_out_data[*] rl_out_valid}]
 
 # ------------------------------------------------------------------------------
 # Divider phase, clk_core
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk_core -max 659.320   [get_ports div_sync]
-set_input_delay -clock clk_core -min 173.047   [get_ports div_sync]
+set_input_delay -clock clk_core -max 659.085   [get_ports div_sync]
+set_input_delay -clock clk_core -min 172.877   [get_ports div_sync]
 
 # ------------------------------------------------------------------------------
 # Resets

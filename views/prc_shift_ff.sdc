@@ -10,7 +10,7 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   scan_clk  late  201.282  early  165.492  units[0].u_unit/acc[1][35]$_DFFE_PP_/CLK
+#   scan_clk  late  196.548  early  166.931  lanes[3].u_lane/d2_i[12]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -63,10 +63,10 @@ set_load 5 [all_outputs]
 
 # The tester drives every input 1 ns after its clock edge and samples every
 # output 4 ns before the next one
-set_input_delay  -clock scan_clk -max 4201.282  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock scan_clk -min 1165.492  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_output_delay -clock scan_clk -max 3798.718  [all_outputs]
-set_output_delay -clock scan_clk -min -165.492  [all_outputs]
+set_input_delay  -clock scan_clk -max 4196.548  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock scan_clk -min 1166.931  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_output_delay -clock scan_clk -max 3803.452  [all_outputs]
+set_output_delay -clock scan_clk -min -166.931  [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -10,7 +10,7 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   scan_clk  late  293.693  early  246.064  lanes[7].u_lane/d1_i[13]$_DFFE_PP_/CLK
+#   scan_clk  late  291.554  early  243.564  lanes[1].u_lane/fifo_slot[0][29]$_DFFE_PP_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -63,10 +63,10 @@ set_load 5 [all_outputs]
 
 # The tester drives every input 1 ns after its clock edge and samples every
 # output 4 ns before the next one
-set_input_delay  -clock scan_clk -max 4293.693  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock scan_clk -min 1246.064  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_output_delay -clock scan_clk -max 3706.307  [all_outputs]
-set_output_delay -clock scan_clk -min -246.064  [all_outputs]
+set_input_delay  -clock scan_clk -max 4291.554  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock scan_clk -min 1243.564  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_output_delay -clock scan_clk -max 3708.446  [all_outputs]
+set_output_delay -clock scan_clk -min -243.564  [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -10,7 +10,7 @@
 # and early for -min. A divided clock's delay counts from its branch gate,
 # because the timer adds the delay up to the gate itself. Tree delays in ps:
 #
-#   scan_clk  late  231.150  early  195.028  lanes[5].u_lane/lane_i[3]$_SDFFCE_PN1P_/CLK
+#   scan_clk  late  229.018  early  193.422  lanes[0].u_lane/lane_q[12]$_SDFFCE_PN1P_/CLK
 
 set_units -time ps -capacitance fF
 
@@ -63,10 +63,10 @@ set_load 5 [all_outputs]
 
 # The tester drives every input 1 ns after its clock edge and samples every
 # output 4 ns before the next one
-set_input_delay  -clock scan_clk -max 4231.150  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_input_delay  -clock scan_clk -min 1195.028  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
-set_output_delay -clock scan_clk -max 3768.850  [all_outputs]
-set_output_delay -clock scan_clk -min -195.028  [all_outputs]
+set_input_delay  -clock scan_clk -max 4229.018  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_input_delay  -clock scan_clk -min 1193.422  [get_ports {scan_in[*] scan_en div_sync s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid slice_address[*] m_axis_tready rl_in_data[*] rl_in_valid}]
+set_output_delay -clock scan_clk -max 3770.982  [all_outputs]
+set_output_delay -clock scan_clk -min -193.422  [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Resets
