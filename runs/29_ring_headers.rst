@@ -2,9 +2,9 @@
 .. 29_ring_headers.rst   Packet headers in the ring, no packet queue
 .. ==============================================================================
 
-==================================================
+===================================================
 Run 29: packet headers in the ring, no packet queue
-==================================================
+===================================================
 
 1 Change
 ========
@@ -156,24 +156,24 @@ scan shift and the reset test.
 
 .. table:: Project scripts, run 29
 
-   ================================ ========================================== ====================================
-   Script                           Run 29                                     Run 28
-   ================================ ========================================== ====================================
-   clock targets, func, SS          FAIL: ``clk_half`` skew 109.5 ps; core      pass: 29.5 / 44.0 / 41.5 ps
-                                    38.8, q 38.5 ps
-   clock targets, func, FF          FAIL: ``clk_half`` skew 87.0 ps             pass
-   clock targets, shift, SS / FF    FAIL: ``scan_clk`` skew 109.5 / 87.0 ps     pass: 67.6 ps (SS)
-   insertion core / half / q, SS    290.3 / 327.2 / 295.6 ps                    282.4 / 312.6 / 286.5 ps
-   cross-ratio arrival difference   62.8 ps (``clk_q`` to ``clk_half``, SS)     64.3 ps
-   SRAM offsets ahead of launching  -22.8 to +32.8 ps (FF), -27.2 to +49.9 (SS) -29.3 to +13.1 ps (FF)
-   hold buffers on SRAM inputs      155                                        103
-   cross-ratio report               pass                                       pass
-   SLVT share                       5.5%                                       6.9%
-   outline and pins                 pass                                       pass
-   scan shift                       pass, 14,197 flops on 16 chains of 887     pass, 14,252 flops, 890 to 891
-                                    to 888
-   reset test                       pass                                       pass
-   ================================ ========================================== ====================================
+   =============================== =========================================== ==============================
+   Script                          Run 29                                      Run 28
+   =============================== =========================================== ==============================
+   clock targets, func, SS         FAIL: ``clk_half`` skew 109.5 ps; core      pass: 29.5 / 44.0 / 41.5 ps
+                                   38.8, q 38.5 ps
+   clock targets, func, FF         FAIL: ``clk_half`` skew 87.0 ps             pass
+   clock targets, shift, SS / FF   FAIL: ``scan_clk`` skew 109.5 / 87.0 ps     pass: 67.6 ps (SS)
+   insertion core / half / q, SS   290.3 / 327.2 / 295.6 ps                    282.4 / 312.6 / 286.5 ps
+   cross-ratio arrival difference  62.8 ps (``clk_q`` to ``clk_half``, SS)     64.3 ps
+   SRAM offsets ahead of launching -22.8 to +32.8 ps (FF), -27.2 to +49.9 (SS) -29.3 to +13.1 ps (FF)
+   hold buffers on SRAM inputs     155                                         103
+   cross-ratio report              pass                                        pass
+   SLVT share                      5.5%                                        6.9%
+   outline and pins                pass                                        pass
+   scan shift                      pass, 14,197 flops on 16 chains of 887      pass, 14,252 flops, 890 to 891
+                                   to 888
+   reset test                      pass                                        pass
+   =============================== =========================================== ==============================
 
 The skew miss has one cause. The tree stage hangs each SRAM's clock gate on
 the net above the leaf buffer nearest to the macro's clock pin. For
@@ -198,19 +198,19 @@ coverage, mutants, slack in both modes at SS, TT and FF, ``rebuilt`` (20 of
 
 .. table:: Sign-off figures, run 29
 
-   ========================= ===================== ========================
-   Figure                    Run 29                Run 28
-   ========================= ===================== ========================
-   Setup slack, worst        +22.5 ps              +21.4 ps
-   Hold slack, worst         +3.0 ps (FF, a scan   +7.9 ps
+   ========================= ======================== ========================
+   Figure                    Run 29                   Run 28
+   ========================= ======================== ========================
+   Setup slack, worst        +22.5 ps                 +21.4 ps
+   Hold slack, worst         +3.0 ps (FF, a scan      +7.9 ps
                              input in ``lanes[1]``)
-   Power                     70.04 mW              70.14 mW
-   Cell area                 14,803 um2            14,859 um2
-   Wire length               563,666 um            568,590 um
-   Static drop, VDD / VSS    1.10% / 1.29%         1.10% / 1.30%
-   Line / branch coverage    98.78% / 97.65%       98.78% / 97.66%
-   Mutants, all / control    100% / 100%           100% / 100%
-   ========================= ===================== ========================
+   Power                     70.04 mW                 70.14 mW
+   Cell area                 14,803 um2               14,859 um2
+   Wire length               563,666 um               568,590 um
+   Static drop, VDD / VSS    1.10% / 1.29%            1.10% / 1.30%
+   Line / branch coverage    98.78% / 97.65%          98.78% / 97.66%
+   Mutants, all / control    100% / 100%              100% / 100%
+   ========================= ======================== ========================
 
 5 Open
 ======
@@ -254,33 +254,33 @@ spare beat with no pacing. Each length of 8 to 27 words ran as 3 packets
 and as a longer stream (10, 6, 5, 4, 4 and 4 packets), 64 tries each, and
 the last two rows ran at 6 starting points and 2 seeds.
 
-.. table:: Streams with the engine armed, two units
+.. table:: Streams with two units
 
-   ============================================== ===== ======= ================ ==============
-   Stream                                         Pace  Tries   Tries with skips Frames skipped
-   ============================================== ===== ======= ================ ==============
-   3 coefficients packets of 31 words, disarmed   3.0   64      0                0
-   3 coefficients packets of 31 words             3.0   64      36               102
-   3 weights packets of 62 words, disarmed        3.0   64      0                0
-   3 weights packets of 62 words                  3.0   64      0                0
-   coefficients of 8, 16, 20, 24, 26 or 27 words  3.0   128 each 0               0
-   coefficients of 28 words, 3 / 4 packets        3.0   64 / 64 20 / 24          20 / 26
-   coefficients of 29 words, 3 / 4 packets        3.0   64 / 64 28 / 34          50 / 83
-   coefficients of 30 words, 3 / 4 packets        3.0   64 / 64 34 / 40          85 / 132
-   3 coefficients packets of 31 words             2.7   64      32               75
-   3 coefficients packets of 31 words             2.5   64      23               41
-   3 coefficients packets of 31 words             2.2   64      13               19
-   3 coefficients packets of 31 words             2.0   64      4                4
-   the same, starting points -6 to 40, 2 seeds    2.0   94      7                7
-   the same, starting points -6 to 40, 2 seeds    1.8   94      2                2
-   the same, starting points -6 to 40, 2 seeds    1.6   94      0                0
-   the same, starting points -6 to 40, 2 seeds    1.5   94      3                3
-   the same, starting points -6 to 40, 2 seeds    1.2   94      0                0
-   10 to 28 coefficients packets of 26 words      spare 98      0                0
-   10 to 28 weights packets of 52 words           spare 98      0                0
-   coefficients of 1, 2, 4, 8, 13, 20 or 24 words spare 12 each 0                0
-   weights of 2, 10 or 30 words                   spare 12 each 0                0
-   ============================================== ===== ======= ================ ==============
+   ============================================== ===== ======== ================ ==============
+   Stream                                         Pace  Tries    Tries with skips Frames skipped
+   ============================================== ===== ======== ================ ==============
+   3 coefficients packets of 31 words, disarmed   3.0   64       0                0
+   3 coefficients packets of 31 words             3.0   64       36               102
+   3 weights packets of 62 words, disarmed        3.0   64       0                0
+   3 weights packets of 62 words                  3.0   64       0                0
+   coefficients of 8, 16, 20, 24, 26 or 27 words  3.0   128 each 0                0
+   coefficients of 28 words, 3 / 4 packets        3.0   64 / 64  20 / 24          20 / 26
+   coefficients of 29 words, 3 / 4 packets        3.0   64 / 64  28 / 34          50 / 83
+   coefficients of 30 words, 3 / 4 packets        3.0   64 / 64  34 / 40          85 / 132
+   3 coefficients packets of 31 words             2.7   64       32               75
+   3 coefficients packets of 31 words             2.5   64       23               41
+   3 coefficients packets of 31 words             2.2   64       13               19
+   3 coefficients packets of 31 words             2.0   64       4                4
+   the same, starting points -6 to 40, 2 seeds    2.0   94       7                7
+   the same, starting points -6 to 40, 2 seeds    1.8   94       2                2
+   the same, starting points -6 to 40, 2 seeds    1.6   94       0                0
+   the same, starting points -6 to 40, 2 seeds    1.5   94       3                3
+   the same, starting points -6 to 40, 2 seeds    1.2   94       0                0
+   10 to 28 coefficients packets of 26 words      spare 98       0                0
+   10 to 28 weights packets of 52 words           spare 98       0                0
+   coefficients of 1, 2, 4, 8, 13, 20 or 24 words spare 12 each  0                0
+   weights of 2, 10 or 30 words                   spare 12 each  0                0
+   ============================================== ===== ======== ================ ==============
 
 An evaluation keeps the engine busy for 56 ``clk_q`` cycles, seven steps
 for each of the eight beams, and the engine reads the coefficient

@@ -55,6 +55,7 @@ min 40 s, and both checks passed.
    ``21_power_gates`` (1.0)    release       21.2     0.0      7.3       0           0   14,907
    ``24_packet_ring`` (2.0)    sign-off      21.4     0.0      7.9       0           0   14,859
    ``29_ring_headers`` (2.0)   sign-off      22.5     0.0      3.0       0           0   14,803
+   ``30_gate_feeds`` (2.0)     sign-off      21.6     0.0      3.5       0           0   14,774
    =========================== ============= ======== ======== ========= =========== === ==========
 
 2 Commands
@@ -98,9 +99,9 @@ under ``build/prc/results``. A stage reruns only when its inputs have changed.
 3 Files written by runs
 =======================
 
-The files below are generated, and are committed from run 16 so that the
-layout can be judged without rebuilding it. ``signoff.csv`` holds run 15's
-figures, recorded from its clean checkout.
+The files below are generated, and are committed so that the layout can be
+judged without rebuilding it. Those without a run named in the table come
+from run 30, and ``signoff.csv`` holds its figures.
 
 .. table:: Generated files
 

@@ -19,7 +19,9 @@ power on the bench workload from 97.36 mW to 69.99 mW against a goal of at
 most 80 mW (run 21). Its configuration packets now pass beside the sample
 stream, with any number of packets waiting in the packet buffer, a waiting
 status packet is bounded, and a status command after a segment command
-shows the new segment (runs 28 and 29). Revision 2.0 is not yet released.
+shows the new segment (runs 28 and 29). Run 30 rebuilt the clock tree
+with every SRAM clock gate fed at the tree's common depth, and its layout
+passes sign-off and every project script. Revision 2.0 is not yet released.
 
 ![Layout of prc](runs/layout.png)
 
@@ -27,39 +29,40 @@ The layout picture is written by the flow after routing.
 
 ## Targets
 
-Revision 2.0 gives the figures below in run 29 (record
-`runs/29_ring_headers.rst`): `make eco` from a clean clone of commit
-`bdecb99`, then `make handoff`, and sign-off on the same build at commit
-`3a45f7c` with `--record`. That commit adds run 29's views, the bench's new
-cases and documents, and a comment in `cfg_parser.sv`; the logic is that of
-`bdecb99`. Sign-off ended in SIGNOFF PASS with 28 checks passed, in 4,105
-s (`lock` not applicable, since the clone had no lock beside it). The
-project scripts of `make signoff` ran one at a time on the same build, and
-all passed except the clock targets. Clock figures come from
+Revision 2.0 gives the figures below in run 30 (record
+`runs/30_gate_feeds.rst`): `make eco` in a clone of commit `2ed02ed`, which
+took run 29's synthesis, floorplan and placement (from a clean clone of
+`bdecb99`, with the same logic) and built the clock tree and every later
+stage again, then `make handoff`, and sign-off on the same build at commit
+`9dd0853` with `--record`. That commit adds run 30's views and documents;
+its flow and RTL files are those of `2ed02ed`. Sign-off ended in SIGNOFF
+PASS with 28 checks passed, in 3,817 s (`lock` not applicable, since the
+clone had no lock beside it). The project scripts of `make signoff` ran
+one at a time on the same build, and all passed. Clock figures come from
 `scripts/clock_targets.tcl` on the extracted layout of the same build.
 
-| Target                                  | Limit               | Measured, run 29 (2.0)                  | Source                 |
+| Target                                  | Limit               | Measured, run 30 (2.0)                  | Source                 |
 |-----------------------------------------|---------------------|-----------------------------------------|------------------------|
 | Power on the bench workload             | at most 80.0 mW     | 70.04 mW (run 28: 70.14; 1.1: 97.36)    | sign-off power, goals  |
 | Throughput per beam, two units          | at least 35.1 Msps  | 35.156 Msps                             | sign-off bench         |
-| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +22.5 ps worst                          | sign-off slack         |
-| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +3.0 ps worst (FF)                      | sign-off slack         |
-| Skew within each clock, func            | at most 80 ps       | 38.8 / 109.5 / 38.5 ps (core/half/q, SS): missed in `clk_half` | clock_targets |
-| Skew, shift                             | at most 80 ps       | 109.5 ps (SS): missed                   | clock_targets          |
-| Insertion delay, `clk_core`             | at most 350 ps      | 290.3 ps (SS)                           | clock_targets          |
-| Insertion delay, `clk_half` and `clk_q` | at most 420 ps      | 327.2 / 295.6 ps (SS)                   | clock_targets          |
-| Cross-ratio arrival difference          | at most 80 ps       | 62.8 ps worst (`clk_q` to `clk_half`, SS) | clock_targets        |
-| Starting utilization                    | 52%, within 1 point | 52.58% at the floorplan (run 28: 52.78%) | check_floorplan       |
-| SRAM clock offset ahead of launching flops | none stated      | -22.8 to +32.8 ps (FF)                  | clock_targets          |
-| Hold buffers on SRAM inputs             | none stated         | 155                                     | clock_targets          |
-| Hold buffers in all                     | none stated         | 2,177                                   | hold repair log        |
+| Setup, `func` and `shift`, SS/TT/FF     | slack at least 0    | +21.6 ps worst                          | sign-off slack         |
+| Hold, `func` and `shift`, SS/TT/FF      | slack at least 0    | +3.5 ps worst (FF)                      | sign-off slack         |
+| Skew within each clock, func            | at most 80 ps       | 39.1 / 55.3 / 41.0 ps (core/half/q, SS) | clock_targets          |
+| Skew, shift                             | at most 80 ps       | 71.0 ps (SS)                            | clock_targets          |
+| Insertion delay, `clk_core`             | at most 350 ps      | 290.2 ps (SS)                           | clock_targets          |
+| Insertion delay, `clk_half` and `clk_q` | at most 420 ps      | 322.1 / 296.5 ps (SS)                   | clock_targets          |
+| Cross-ratio arrival difference          | at most 80 ps       | 56.4 ps worst (`clk_q` to `clk_half`, SS) | clock_targets        |
+| Starting utilization                    | 52%, within 1 point | 52.58% at run 29's floorplan (run 28: 52.78%) | check_floorplan |
+| SRAM clock offset ahead of launching flops | none stated      | -20.9 to +3.0 ps (FF)                   | clock_targets          |
+| Hold buffers on SRAM inputs             | none stated         | 97                                      | clock_targets          |
+| Hold buffers in all                     | none stated         | 1,882                                   | hold repair log        |
 | Static IR drop per rail                 | at most 2%          | 1.10% VDD, 1.29% VSS (estimate)         | sign-off ir            |
 | SLVT cells                              | at most 35%         | 5.5%                                    | slvt_share             |
-| ECO stage                               | no whole-block route | 1 slew buffer, 2 nets routed again, 2,062 s | ECO log          |
+| ECO stage                               | no whole-block route | 1 slew buffer, 2 nets routed again, 2,373 s | ECO log          |
 | Routing check of the ECO database       | clean               | clean in the route check stage and in sign-off | route check, sign-off routing |
 | Equivalence with the RTL                | every register      | pass                                    | sign-off equiv         |
 | DRC, LVS                                | clean               | pass                                    | sign-off drc, lvs      |
-| Hand-off models against flat timing     | within 8 ps an arc  | 4.47 ps worst, late and early arcs      | lib-check              |
+| Hand-off models against flat timing     | within 8 ps an arc  | 4.26 ps worst, late and early arcs      | lib-check              |
 | Line and branch coverage                | at least 90%        | 98.8% / 97.7%                           | sign-off coverage      |
 | Mutants caught                          | 85% / 70%           | 100% / 100%                             | sign-off mutants       |
 | Scan shift through 16 chains            | every chain         | pass, 887 to 888 flops a chain          | tests/scan_shift       |
@@ -187,17 +190,18 @@ A clean clone of commit `7d52d15` ran `.ci/run` with an empty HOME in
 
 ### Revision 2.0
 
-Revision 2.0 is laid out in run 29 and passes sign-off on that layout
-(SIGNOFF PASS, 28 checks passed), but its clock tree misses the skew
-target in `clk_half` (below), so it is not signed off, and it is not
-released. ECO 1's RTL, bench and model are
+Revision 2.0 is laid out in run 30, whose layout passes sign-off (SIGNOFF
+PASS, 28 checks passed) and every project script. Run 30 restarted from
+run 29's placement, so 2.0 has not yet been built by one `make signoff`
+from a clean checkout, and it is not released. ECO 1's RTL, bench and model are
 folded into the sources (`8e5d3a4`). Each SRAM wrapper gates its
 macro's clock by the cycle's access (specification, section 7.1), which
 brought power on the bench workload from 97.36 mW (1.1) to 69.99 mW (run
 21); `runs/power_1.1.txt` and `runs/power_2.0.txt` give it by group, unit
 and instance. Faults at the ports were then repaired in the RTL and laid
 out again in runs 28 and 29 (records `runs/24_packet_ring.rst` and
-`runs/29_ring_headers.rst`):
+`runs/29_ring_headers.rst`), and run 30 built the clock tree again
+(record `runs/30_gate_feeds.rst`):
 
 * Configuration packets wait in a ring of 64 four-byte entries, each with its
   source and length in an entry of its own, so a packet is received while
@@ -218,8 +222,8 @@ the rates of section 5.3. Floorplan utilization is 52.58% (run 29), against
 
 The ECO stage runs sign-off's routing check on its database (`make
 route-check`, part of `make eco`) and routes the nets of each marker again,
-in up to three rounds, before the views are made. In run 29 it ran inside
-`make eco` and found no marker (986 s in the check), and it stops when the
+in up to three rounds, before the views are made. In runs 29 and 30 it ran
+inside `make eco` and found no marker (875 s in the check in run 30), and it stops when the
 check cannot run; it has not yet met a marker, so its repair rounds are
 unexercised.
 
@@ -231,18 +235,12 @@ Open items and known weaknesses of 2.0, with their figures:
   `clk_half`; record `runs/21_power_gates.rst`, section 3), so the pass is
   off and its saving was not measured. Section 4 of the revision's work is
   not met.
-* The SRAM clock gates clock the history SRAMs up to 22.8 ps after a flop
-  that launches their inputs at FF (release 1.0: 0.3 ps), so 155 hold
+* The SRAM clock gates clock the history SRAMs up to 20.9 ps after a flop
+  that launches their inputs at FF (release 1.0: 0.3 ps), so 97 hold
   buffers sit on SRAM inputs against 2 in 1.x, and the tree stage inserts
-  2,177 hold buffers in all (run 29) against 1,374.
-* Run 29's clock tree misses the skew target of 80 ps in `clk_half` (109.5
-  ps at SS, 87.0 ps at FF) and in `scan_clk` (the same pins in shift). The
-  tree stage hung `lanes[7]`'s history SRAM clock gate on a level-1 tree
-  net, so that macro is clocked about 55 ps ahead of every other `clk_half`
-  sink; without it the skew is 54 ps. Sign-off's timing passes with it. The
-  repair needs the tree stage to run again (record
-  `runs/29_ring_headers.rst`, section 4), and the row stands in
-  `signoff/pending`.
+  1,882 hold buffers in all (run 30) against 1,374.
+* `scan_clk` skew is 71.0 ps at SS against 80 ps (run 30), the clock
+  figure closest to its limit, and hold at FF is +3.5 ps on a scan input.
 * The routing check stage has not met a marker, so its repair rounds are
   unexercised.
 * The status packet's assembly waits while configuration beats arrive, at
@@ -395,7 +393,7 @@ Open items and known weaknesses:
 |----------|---------------------------------------------------------------------|-----------|-----|---------|
 | 1.0      | first release                                                       | `138d9bb` | 17, repeated in 18 to 22 | SIGNOFF PASS, released |
 | 1.1      | status byte 12 bit 2, shadow bank written, as functional ECO 1; min Liberty models beside the max ones (also rebuilt for 1.0) | `60f0434` (ECO flow `934c752`, views `374e741`) | 20 (tried in 18 and 19), rebuilt in 22 | SIGNOFF PASS, `--release` with nothing open; released |
-| 2.0      | ECO 1 folded into the RTL; SRAM clocks gated by their access (97.36 to 69.99 mW); register clock gating in the flow, off; vectorless flow IR bounded; input port buffers beside their pins; packet ring, bounded status packet and status after a segment command; routing check stage; packets waiting in the ring without a queue | main | 21, 23, 28, 29 | run 29: SIGNOFF PASS, 28 passed, figures recorded; `clk_half` skew missed (109.5 ps); not released |
+| 2.0      | ECO 1 folded into the RTL; SRAM clocks gated by their access (97.36 to 69.99 mW); register clock gating in the flow, off; vectorless flow IR bounded; input port buffers beside their pins; packet ring, bounded status packet and status after a segment command; routing check stage; packets waiting in the ring without a queue; SRAM clock gates fed at the tree's common depth | main | 21, 23, 28, 29, 30 | run 30: SIGNOFF PASS, 28 passed, figures recorded, every project script passed; not built from a clean checkout in one run; not released |
 
 ## Release
 
