@@ -183,8 +183,8 @@ routes the nets of any marker again; `make eco` runs it before the views.
 activity is vectorless, with each rate bounded by the frequency of its
 launching clock.
 
-A clean clone of commit `7d52d15` ran `.ci/run` with an empty HOME in
-1,530 s (11 passed, 0 failed); commit `f3b4917` took 1,065 s alone.
+A clean clone of commit `cf6692b` ran `.ci/run` with an empty HOME in
+1,663 s (11 passed, 0 failed); commit `f3b4917` took 1,065 s alone.
 
 ## Status
 
