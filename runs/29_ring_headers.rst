@@ -238,7 +238,7 @@ coverage, mutants, slack in both modes at SS, TT and FF, ``rebuilt`` (20 of
 The probes of section 2 ran with the engine disarmed, and so do the paced
 and spare-beat streams of ``test=packets``, whose segment commands are
 command errors or sit in foreign packets. A second probe, a scratch copy of
-the bench at ``2ed02ed`` (RTL as ``bdecb99``) outside the repository, armed
+the bench at ``0cfc167`` (RTL as ``bdecb99``) outside the repository, armed
 the engine with a segment command and started each stream a set number of
 frames before a block start (section 8.3 of the interface specification),
 so that an evaluation could run while the packets executed. Its sample

@@ -45,10 +45,11 @@ Every other gate took the same feed net as in run 29.
 2 Run 30
 ========
 
-The repair was committed as ``2ed02ed`` on ``ed0c2ce``, and it is on main
-as ``0cfc167`` with the same flow files. A clone of ``2ed02ed`` took run
-29's synthesis, floorplan and placement, whose RTL differs from that
-commit's only in a comment of ``cfg_parser.sv``. The stage files were
+The repair is commit ``0cfc167``. Run 30 was built in a clone of the same
+change made directly on ``ed0c2ce``, a commit that main does not hold,
+whose flow, RTL and bench files equal those of ``0cfc167``. The clone took
+run 29's synthesis, floorplan and placement, whose RTL differs from it only
+in a comment of ``cfg_parser.sv``. The stage files were
 copied and dated after the checkout in their old order, so ``make eco``
 began at the tree stage. It ran at 8 threads from 19:57 to 22:28, beside
 the probes of run 29's record, section 6.
@@ -106,8 +107,8 @@ at SS, where every register of the three trees shares one clock.
 ==========
 
 The clone was then moved to ``9dd0853``, which adds the views and the
-documents of interface section 5.3; the flow and RTL files are those of
-``2ed02ed``, so make kept every stage. Sign-off ran there with
+documents of interface section 5.3; its flow and RTL files are those of
+``0cfc167``, so make kept every stage. Sign-off ran there with
 ``--record`` and ended in SIGNOFF PASS with 28 checks passed in 3,817 s
 (``lock``, ``frozen``, ``antenna``, ``levels`` and ``faults`` not
 applicable, ``record`` written to ``runs/signoff.csv``). The project scripts

@@ -30,12 +30,12 @@ The layout picture is written by the flow after routing.
 ## Targets
 
 Revision 2.0 gives the figures below in run 30 (record
-`runs/30_gate_feeds.rst`): `make eco` in a clone of commit `2ed02ed`, which
-took run 29's synthesis, floorplan and placement (from a clean clone of
+`runs/30_gate_feeds.rst`): `make eco` in a clone with the flow and RTL
+files of commit `0cfc167`, which took run 29's synthesis, floorplan and placement (from a clean clone of
 `bdecb99`, with the same logic) and built the clock tree and every later
 stage again, then `make handoff`, and sign-off on the same build at commit
 `9dd0853` with `--record`. That commit adds run 30's views and documents;
-its flow and RTL files are those of `2ed02ed`. Sign-off ended in SIGNOFF
+its flow and RTL files are those of `0cfc167`. Sign-off ended in SIGNOFF
 PASS with 28 checks passed, in 3,817 s (`lock` not applicable, since the
 clone had no lock beside it). The project scripts of `make signoff` ran
 one at a time on the same build, and all passed. Clock figures come from
